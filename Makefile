@@ -1,0 +1,34 @@
+# rigadoon-ipm build
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build
+SIGNOFF_CONFIG := signoff/ipm.toml
+export TMPDIR ?= /tmp
+
+.PHONY: all ci bench mutants coverage early signoff views clean
+all: place
+
+-include model/model.mk
+-include model/murphi/murphi.mk
+-include flow/flow.mk
+-include tb/tb.mk
+
+# Fast checks of every landing
+ci:
+	bash scripts/ci_steps.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage
+
+early: $(BUILD)/ipm/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/ipm/3_place.odb --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(BUILD)/ipm $(BUILD)/signoff

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading alone, for
+failures in ordinary operation, at limits, on errors and at mode changes, and
+against its budgets. A second reading added cases 11 to 15. Each row gives the
+failing case, its severity, the fix now in :doc:`plan`, and the test or run
+that covers it. Bench runs are named by their plusargs and test vectors by
+their folder under ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A registered stall took effect one edge late, so the cell that lost
+       its bank to a full builder queue was dropped.
+     - high
+     - One-entry replay register drives the lost access two edges later,
+       with G0 and the projection held for exactly one cycle.
+     - ``test=workload`` and ``test=backpressure`` (input at full rate
+       against reads, so builder queues fill and force banks); Murphi model
+       of the gather
+   * - 2
+     - The throughput budget left out pitch and the input rate. At +3
+       degrees a fixed source region needed 144 rows and 36,864 cycles.
+     - high
+     - Frames stream back to back through one ring, row turnaround is two
+       cycles, and the source region is cropped to at most 120 rows.
+     - ``test=workload`` prints ``FIGURE frame_cycles`` over -3, 0 and +3
+       degrees
+   * - 3
+     - Needs were published only after a row's wait ended, so a first row
+       that needs rows beyond 32 waited forever.
+     - high
+     - The first row's end cells are evaluated before its cells, and
+       ``band_keep`` follows the oldest row in flight.
+     - ``test=directed`` (``r3_first_rows``)
+   * - 4
+     - An AXI4-Lite reset alone, or a mid-frame write of a frame parameter,
+       changed the running frame.
+     - high
+     - Every frame parameter has a shadow and a per-frame copy; an
+       AXI4-Lite reset clears only the shadow set and the pending mark.
+     - ``test=regs``, ``test=resets``
+   * - 5
+     - A short input frame left the last output rows waiting for rows that
+       never came.
+     - high
+     - ``tuser`` ends the frame's input; missing rows count as outside and
+       set ``STATUS.FRAME_ERROR``; bad lines are padded or cut.
+     - ``test=malformed``
+   * - 6
+     - A window that fitted each level's ring still deadlocked across
+       levels (level 0 rows 100 to 111 with level 3 row 16).
+     - high
+     - The window is measured in level 0 rows over every level and cut to
+       the ring.
+     - ``test=directed`` (``r6_cross_level``); Murphi model of the band
+   * - 7
+     - End cells did not bound the rows when W changed sign inside a row.
+     - high
+     - An end cell with W not positive widens the window to the whole
+       frame, and every cell is checked against its row's window.
+     - ``test=directed`` (``r7_sign_change``)
+   * - 8
+     - The 2:1 crossing lost single-cycle events, and an asynchronous reset
+       could tear the copy.
+     - medium
+     - Pending mark, counts and flags live on ``clk``; writes reach the
+       core as a one-cycle strobe; crossing flops use the step reset.
+     - ``test=commit_phase``, ``test=resets``
+   * - 9
+     - SRAM pin channels and the shared strip's gap were too narrow for the
+       216 nets at each mouth.
+     - high
+     - 100 um channels, a 120 um gap, soft blockages over the mouths.
+     - Early global route of the floorplan (``runs/``)
+   * - 10
+     - The die was sized without scan flops and the 512 capture flops.
+     - medium
+     - Core sized at 52% after scan replacement; capture registers gated.
+     - ``make utilization`` on the first floorplan
+   * - 11
+     - Coarse quads at the bottom of a frame whose height is not a multiple
+       of 8 needed rows that the frame never completes.
+     - high
+     - Level L of a frame has ``SRC_ROWS >> L`` rows, and quad rows are
+       clamped to the last one; frames start on multiples of 8.
+     - ``test=directed`` (``src_rows_116``)
+   * - 12
+     - Writing the next matrix while a commit was pending gave the next
+       frame a mixed matrix.
+     - high
+     - Any shadow write withdraws the pending mark on the edge that changes
+       the register.
+     - ``test=regs``
+   * - 13
+     - Crossing flops reset synchronously from a reset that asserts
+       asynchronously could be cleared in part during a copy.
+     - medium
+     - Each domain's step reset passes through two flops without clear and
+       resets the crossing flops and their logic.
+     - ``test=resets``
+   * - 14
+     - Rounded coordinates are not monotonic along a row, so end cells
+       could miss a row that an inner cell needs, and the result depended
+       on input timing.
+     - high
+     - The end cells' y range is widened by half a pixel and their levels
+       by one sixteenth; every cell is checked against its row's window,
+       not against the rows present.
+     - ``test=directed`` (``roll``); sampled bound in ``model/test_model.py``
+   * - 15
+     - A short frame let a third frame's parameters overwrite the waiting
+       frame's set.
+     - high
+     - A frame's first beat is accepted only when the waiting set is free;
+       the held beat's ``tuser`` still ends the frame before it.
+     - ``test=directed`` (``third_frame``)

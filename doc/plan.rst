@@ -1,0 +1,486 @@
+rigadoon-ipm specification
+==========================
+
+The ``ipm`` block turns forward-camera luma into a top-down road image (the
+bird's-eye view, BEV) for the lane detector. Camera rows arrive on a 16-bit
+AXI4-Stream and are stored, with three coarser levels, in eight single-port
+SRAMs. A homography maps every cell of the BEV grid into the camera image, and
+a trilinear filter resamples the stored levels there. The cells leave on a
+32-bit AXI4-Stream. The vision DSP programs the matrix over AXI4-Lite.
+
+The block is one flat level on IHP SG13G2 at 115 MHz. Ports and registers are
+given in :doc:`interface`, and what the chip must provide in
+:doc:`integration`. This document fixes every format, rounding and clamp, and
+the reference model in ``model/`` follows it bit for bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Pyramid builder
+     - ``ipm_pyramid``
+     - Accepts pixels, writes level 0, reads each finished row pair back and
+       writes levels 1 to 3, and keeps the band ring
+   * - Bank arbiter
+     - ``ipm_bank_arbiter``
+     - Grants the eight banks to the builder and the gather, keeps the replay
+       register and raises the stall
+   * - Projection
+     - ``ipm_projection``
+     - Steps the homography, takes the reciprocal, yields 10.6 coordinates,
+       level and blend, and waits for the rows each output row needs
+   * - Gather
+     - ``ipm_gather``
+     - Maps two quads per cell to banks and addresses, issues the reads and
+       tracks eight cells in flight
+   * - Filter
+     - ``ipm_filter``
+     - Bilinear at two levels and the level blend
+   * - Output
+     - ``ipm_output``
+     - 16-cell buffer, packs four cells a beat, AXI4-Stream master
+   * - Registers
+     - ``ipm_regs``
+     - AXI4-Lite slave, shadow set, pending mark, the waiting frame set and
+       status
+   * - Wrappers
+     - ``ipm_sram``, ``ipm_clock_gate``, ``ipm_reset_sync``
+     - SRAM with tie-offs and gated read capture, clock gate, reset
+       synchronizers
+
+The sizing parameter is ``RECIP_WIDTH`` (R below), the reciprocal width,
+accepted from 16 to 20 and planned at 18.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs the core at 8.6956 ns (115 MHz). ``axil_clk`` is ``clk`` divided
+by two in the chip and delivered edge-aligned on its own port (17.3912 ns).
+Every ``axil_clk`` edge is therefore also a ``clk`` edge, and the two domains
+are timed as one synchronous system. No synchronizer sits between them.
+
+Each domain has its own active-low reset, ``rst_n`` for the core and
+``axil_rst_n`` for AXI4-Lite. Each reset feeds two synchronizers in its own
+domain:
+
+* the *clear* reset, asserted asynchronously and released after two edges,
+  which clears the ordinary logic of the domain;
+* the *step* reset, which passes through two flops without clear and so
+  asserts and releases on clock edges only. It resets every flop that the
+  other domain reads, and the logic that feeds those flops.
+
+Because the step reset changes only on a clock edge, a crossing flop can never
+be cleared part-way through a cycle in which the other domain samples it.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must clear
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - both synchronizers of the core (3 edges) and one edge to act
+   * - ``axil_rst_n``
+     - 4 ``axil_clk`` cycles
+     - both synchronizers of the AXI4-Lite domain and one edge to act
+
+A reset of one domain alone affects only that domain, with the exceptions
+given in :doc:`interface` (registers). No port accepts a transfer while the
+logic behind it is in reset: ``s_axis_pix_tready`` and ``m_axis_bev_tvalid``
+are low while the core is in reset, and ``s_axil_awready``, ``s_axil_wready``
+and ``s_axil_arready`` are low while either domain is in reset.
+
+There are two modes. In ``func`` both clocks run at the periods above with
+``scan_en`` and ``test_mode`` at 0. In ``shift`` both clock ports run at
+40 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate is open through
+its scan enable and the reset synchronizers are bypassed by ``test_mode``.
+Every clock gate is ``sg13g2_slgcp_1`` inside ``ipm_clock_gate``. Eight scan
+chains are stitched by the flow, seven on ``clk`` and one on ``axil_clk``.
+The SRAMs are not scanned.
+
+Pixel input and frames
+----------------------
+
+A beat carries two pixels: bits 7:0 are the pixel at the even column 2k and
+bits 15:8 the pixel at 2k+1, where k is the beat's place in its line. A line
+is 512 pixels (256 beats) and ends with ``tlast``. ``tuser`` marks the first
+beat of a frame. The frame height comes from ``SRC_ROWS`` of the frame's
+parameter set (16 to 1023 rows).
+
+Malformed input never stalls the block:
+
+* A line whose ``tlast`` comes before beat 256 is padded with zero pixels to
+  512. A line without ``tlast`` on beat 256 ends there, and the beats up to
+  and including the next ``tlast`` are dropped. Both set ``STATUS.LINE_ERROR``.
+* A beat with ``tuser`` ends the input of the current frame, even while the
+  beat itself is held. Rows that the frame has not completed by then are
+  *missing*. If any row is missing, ``STATUS.FRAME_ERROR`` is set. A partly
+  received line is dropped.
+* Beats after a frame's last row and before the next ``tuser`` are dropped
+  and set ``STATUS.FRAME_ERROR``. So are beats that arrive before the first
+  ``tuser`` after reset.
+
+Frame start
+~~~~~~~~~~~
+
+The first beat of a frame is accepted only when the *waiting set* is free.
+The waiting set holds the parameters of a frame whose input has started but
+whose projection has not. When the first beat is accepted, the pending
+shadow set (if any) is copied into the frame set in that cycle, and the
+frame takes the frame set as it then stands. A frame with no pending set
+keeps the parameters of the frame before it. If the frame's ``ENABLE`` is 0,
+its beats are dropped, it occupies no ring rows and produces no output, and
+the waiting set stays free. Otherwise the waiting set is marked full until the
+projection takes the frame. So at most two frames are in the block at a time:
+the one being projected and the one waiting, and a third frame's first beat
+waits.
+
+Pyramid and storage
+-------------------
+
+Level 0 is the input. Each pixel of level L+1 is the rounded mean of a 2x2
+block of level L:
+
+.. code-block:: text
+
+   P[L+1](j, i) = (P[L](2j, 2i) + P[L](2j, 2i+1) + P[L](2j+1, 2i) + P[L](2j+1, 2i+1) + 2) >> 2
+
+Level L has 512 >> L columns. Within a frame, level L row k exists when both
+level L-1 rows 2k and 2k+1 exist, so level L of a frame has
+``SRC_ROWS >> L`` rows (fewer in a frame with missing rows).
+
+Rows are numbered continuously across frames in a 16-bit *global* count of
+level 0 rows. The first row of a frame is ``F`` (a multiple of 8), and the
+next frame starts at ``F + ((SRC_ROWS + 7) & ~7)``, whether or not rows were
+missing. The first frame after a core reset has ``F = 0``. Global level L row
+k covers global level 0 rows ``k << L`` to ``((k + 1) << L) - 1``, which is
+exact because ``F`` is a multiple of 8.
+
+Each level keeps a ring of 32 rows: global level L row g lives in slot
+``g mod 32``. A word holds eight pixels, pixel ``i mod 8`` in bits
+``8 (i mod 8) + 7`` to ``8 (i mod 8)``. Word ``w = i >> 3`` of slot s lives in
+bank ``2 (s mod 2) + (w mod 2)`` at these addresses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Banks
+     - Words per row
+     - Address
+   * - 0
+     - ``u_l0_bank[0..3]``
+     - 64
+     - ``(s >> 1) * 32 + (w >> 1)``
+   * - 1
+     - ``u_mip_bank[0..3]``
+     - 32
+     - ``(s >> 1) * 16 + (w >> 1)``
+   * - 2
+     - ``u_mip_bank[0..3]``
+     - 16
+     - ``256 + (s >> 1) * 8 + (w >> 1)``
+   * - 3
+     - ``u_mip_bank[0..3]``
+     - 8
+     - ``384 + (s >> 1) * 4 + (w >> 1)``
+
+Addresses 448 to 511 of the shared banks are not used. After each level 0 row
+pair completes, the builder reads the pair back and writes the level 1 row,
+and so on up to level 3 whenever a pair of the level below completes. The
+builder has two request queues of four entries: the *level 0 queue* of words
+assembled from input, and the *derived queue* of reads and writes for levels
+1 to 3.
+
+The band ring
+-------------
+
+The builder and the projection share the ring through two 16-bit global row
+numbers, compared modulo 2^16:
+
+* ``band_done`` (builder): every global row below it is complete at every
+  level it feeds, or will never be written. It advances after the derived
+  rows of a pair are written, and jumps to the next frame's ``F`` when a
+  frame's input ends.
+* ``band_keep`` (projection): no row at or above it may be overwritten.
+
+The builder accepts the first beat of global row g only when
+``g - band_keep < 32``. Writing level 0 row g overwrites row g - 32, which
+lies below ``band_keep``. The derived rows that row g completes overwrite rows
+at least 32 level-L rows older, which lie further below, so one comparison
+protects every level.
+
+For each output row the projection computes a *window* of frame rows, in level
+0 rows, before the row's cells issue:
+
+1. Evaluate the row's two end cells (u = 0 and u = width - 1) as described
+   under Projection. If both have W > 0, take ``ylo`` and ``yhi`` as the
+   smaller and larger of their y, widened by 32 (half a pixel in 10.6) on
+   each side, and the fine levels ``Lmin`` and ``Lmax`` from their ``lod16``
+   widened by 1 on each side. If either end cell has W not positive, take
+   ``ylo = 0``, ``yhi = SRC_ROWS * 64 - 1``, ``Lmin = 0`` and ``Lmax = 2``.
+   Clamp ``ylo`` and ``yhi`` to that same range.
+2. For every level L from ``Lmin`` to ``Lmax + 1``, the rows used are
+   ``min(ylo >> (6 + L), last(L))`` to ``min((yhi >> (6 + L)) + 1, last(L))``
+   with ``last(L) = (SRC_ROWS >> L) - 1``. In level 0 rows these are
+   ``jlo << L`` to ``((jhi + 1) << L) - 1``.
+3. The window's lower end ``lo`` is the least of these over the levels, and
+   its upper end ``hi`` the greatest.
+4. Raise ``lo`` to the previous row's ``lo`` of the same frame if it is below
+   it. Rows are released in order.
+5. Cut ``hi`` to ``lo + 31`` if it is above it. This is the window.
+
+The row's cells issue once ``F + hi < band_done``. ``band_keep`` is
+``F + lo`` of the oldest row whose reads are not finished, or of the latest
+row when none is in flight. When the projection has no frame, it is the
+waiting frame's ``F``. The end cells of row v + 1 are evaluated while row v
+issues, so a row whose rows are present starts two cycles after the row
+before it.
+
+The widening in step 1 covers the error of the fixed-point division. The
+seed's relative error is below 2^-6.8, so after one Newton step the error of
+r is below 2^-13.6 plus its truncation. With y below 1024 pixels and the final
+floor, the computed y differs from Y/W by less than 0.13 pixel for R from 16
+to 20, so an inner cell of a row lies less than 0.26 pixel outside its end
+cells when W keeps its sign. The level of detail is monotonic in its
+inputs except at seed-table steps, where it can move by one sixteenth.
+
+Every cell is checked against its row's window after it is projected. Its
+level 0 rows run from the least ``j << L`` to the greatest
+``((j' + 1) << L) - 1`` over its two levels (j and j' as in Gather below). A
+cell that needs a row outside the window gets the border value and sets
+``STATUS.WINDOW``. A cell that needs a missing row gets the border value and
+sets no further flag. Together with the cut, these rules make the output
+independent of input timing, and no matrix and no malformed frame can
+deadlock the block.
+
+The matrix must map increasing grid rows to non-decreasing source rows, as a
+grid scanned from far to near does. Rows that reach below the row before them
+are given the border value by step 4.
+
+Projection
+----------
+
+The DSP writes nine signed 32-bit coefficients ``H0`` to ``H8`` (h0 to h8).
+They are integers with a common scale that cancels in the projection. For
+grid cell (u, v):
+
+.. code-block:: text
+
+   X = h0 u + h1 v + h2
+   Y = h3 u + h4 v + h5
+   W = h6 u + h7 v + h8
+
+X, Y and W are stepped by 32-bit two's-complement addition, once a cell along
+a row and once a row at the row start. The DSP must scale the matrix so that
+they do not overflow over the grid, and for full precision so that W lies
+between 2^16 and 2^30 where the grid meets the road.
+
+Reciprocal
+~~~~~~~~~~
+
+All shifts below are on integers, and ``>>`` is arithmetic (floor).
+
+1. If W <= 0 the cell is *outside*. Otherwise let p = floor(log2 W), from 0
+   to 30.
+2. The mantissa ``m`` is the top R + 1 bits of W normalized to its leading
+   one: ``m = (W << (31 - p)) >> (31 - R)``, so 2^R <= m < 2^(R+1).
+3. The seed index is the six bits after the leading one,
+   ``i = (m >> (R - 6)) - 64``, and the seed is
+   ``r0 = SEED[i] = floor(2^17 / (129 + 2 i) + 1/2)`` (10 bits, from 1016 down
+   to 514).
+4. One Newton step: ``e = m * r0``, ``f = 2^(R+11) - e``,
+   ``r = (r0 * f) >> 20``. Then 2^(R-1) < r < 2^R, and ``r / 2^(2R)`` is
+   close to ``1 / m``.
+
+Coordinates
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   x = (X * r) >> (R + p - 6)
+   y = (Y * r) >> (R + p - 6)
+
+x and y are source coordinates in 10.6 fixed point (six fraction bits). The
+cell is outside unless ``0 <= x < 512 * 64`` and ``0 <= y < SRC_ROWS * 64``.
+
+Level of detail
+~~~~~~~~~~~~~~~
+
+At the start of a frame the projection forms the cofactors, as 64-bit
+two's-complement products of the frame's coefficients:
+
+.. code-block:: text
+
+   A1 = h0 h7 - h6 h1      A0 = h0 h8 - h6 h2
+   B1 = h3 h7 - h6 h4      B0 = h3 h8 - h6 h5
+
+so that the numerators of dx/du and dy/du are ``Na(v) = A0 + v A1`` and
+``Nb(v) = B0 + v B1``. These are constant along a row and are stepped once a
+row by 64-bit addition. The per-row scale is
+``S(v) = max(|Na(v)|, |Nb(v)|)`` as a 64-bit unsigned number. For each cell:
+
+1. If S = 0, ``lod16 = 0``. Otherwise let q = floor(log2 S) and
+   ``s = (S << (63 - q)) >> (64 - R)``, the top R bits of S.
+2. ``rr = (r * r) >> R`` and ``t = s * rr``. Let k = floor(log2 t) and
+   ``frac = (t >> (k - 4)) mod 16``, the four bits after the leading one.
+3. ``lod16 = 16 (k + q + 1 - 2R - 2p) + frac``, which is 16 log2(S / W^2) with
+   the logarithm taken piecewise linear between powers of two.
+4. Clamp ``lod16`` to 0 to 47. The fine level is ``lod16 >> 4`` (0 to 2), the
+   coarse level is one more, and the blend fraction is ``lod16 mod 16``.
+
+The frame's setup (cofactors and the end-cell offsets ``(width - 1) h0``,
+``(width - 1) h3`` and ``(width - 1) h6``) uses one shared sequential
+multiplier and takes at most 64 cycles.
+
+Order of work
+~~~~~~~~~~~~~
+
+The projection takes the waiting frame as soon as it has issued the last cell
+of the frame before. It copies the waiting set into its active set, frees the
+waiting set, runs the setup, and then, for each row v, sends the end cells of
+row v + 1 into its pipeline ahead of the cells of row v. The first row's end
+cells go first on their own. A grid of width or height 0 produces no output.
+
+Multiplier and filter operands are registers that load only when their stage
+holds a cell, and every pipeline stage has one clock gate, enabled by its
+valid bit and the absence of the stall. The stall is a register output.
+
+Gather and arbiter
+------------------
+
+For a cell inside the source region, the quad at level L is read as follows.
+With ``xL = x >> L`` and ``yL = y >> L`` (still 10.6):
+
+.. code-block:: text
+
+   i  = xL >> 6              i' = min(i + 1, (512 >> L) - 1)      wx = xL mod 64
+   j  = min(yL >> 6, last(L))  j' = min((yL >> 6) + 1, last(L))  wy = yL mod 64
+
+The quad's pixels are P(j, i), P(j, i'), P(j', i) and P(j', i'), read from
+global rows ``(F >> L) + j`` and ``(F >> L) + j'``. That is two banks, or four
+when i and i' lie in different words, and never one bank twice. A cell whose
+fine level is 0 reads its level 0 quad from ``u_l0_bank`` and its level 1 quad
+from ``u_mip_bank`` in one access. A cell whose fine level is 1 or 2 reads the
+fine quad and then the coarse quad in the next cycle. Outside cells and cells
+that fail the window read nothing and take one cycle.
+
+The cycles are counted from the edge that loads a cell into the gather's
+input register G0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - Cell in G0. Banks, addresses and word selects are formed, and the
+       arbiter decides for the next edge
+   * - 1
+     - SRAMs sample the addresses
+   * - 2
+     - Read data captured beside each SRAM
+   * - 3
+     - Quad pixels selected and registered beside the filter
+   * - 4
+     - Horizontal interpolation
+   * - 5
+     - Vertical interpolation
+   * - 6
+     - Level blend gives the filtered cell
+   * - 7
+     - Cell enters the output buffer
+
+A two-cycle cell's fine quad is held one cycle at edge 3 so that both quads
+enter the interpolation together, so such a cell reaches the blend one cycle
+later. A cell thus reaches its filtered value within eight cycles, which is
+the depth of the tracking queue (an eight-entry queue of each issued cell's
+weights, blend, word selects and flags).
+
+For each bank, the arbiter decides in cycle t who drives the access that the
+SRAM samples at edge t+1, in this order:
+
+1. the replay register, if it holds a lost access;
+2. the head of a builder queue that is full, the level 0 queue first;
+3. the gather, for the access of the cell in G0;
+4. the head of a builder queue that is not full, the level 0 queue first.
+
+Each queue issues at most its head in a cycle. The verdict is registered at
+edge t+1. If the builder took a bank that the gather's access needed (case 2
+against case 3), the whole access is copied into the one-entry replay
+register, which drives it again at edge t+2. The stall register, set at edge
+t+1, holds G0 and the projection pipeline at edge t+2, so the cell that G0
+loaded at edge t+1 is sampled one edge late and no cell is lost. A stall lasts
+exactly one cycle, and the replay cannot itself be forced.
+
+The capture register of each SRAM loads only in the cycle after a read of
+that SRAM. Builder reads use the same capture registers, which is safe
+because each read's data is taken in the cycle after its capture.
+
+The gather loads a cell into G0 only when the output buffer has room for it
+and for every cell in flight behind it, so ``m_axis_bev_tready`` low never
+stalls the SRAM pipeline. The projection pipeline is held while G0 is held.
+
+Filter
+------
+
+Every step is
+
+.. code-block:: text
+
+   lerp(a, b, w) = a + (((b - a) * w + 32) >> 6)
+
+which rounds half up and stays between a and b. For each of the two levels:
+``top = lerp(P(j,i), P(j,i'), wx)``, ``bottom = lerp(P(j',i), P(j',i'), wx)``
+and ``value = lerp(top, bottom, wy)``. The cell is
+``lerp(fine, coarse, 4 * blend)``. An outside cell, and a cell given the
+border value by the window rules, is ``BORDER`` of the frame's set.
+
+Output
+------
+
+The output buffer holds 16 cells and packs four cells a beat, the first in
+bits 7:0. A grid row of width N is N/4 beats. ``m_axis_bev_tuser`` marks the
+first beat of a frame and ``m_axis_bev_tlast`` the last beat of each grid
+row. ``STATUS.FRAME_COUNT`` counts frames whose last beat has been accepted.
+
+Throughput
+----------
+
+The projection issues at most one cell a cycle. A cell takes one cycle in the
+gather when its fine level is 0, or when it is outside, and two cycles
+otherwise. Each row adds the two cycles of its end cells. Each bank conflict
+adds one cycle. The frame setup adds at most 64 cycles. The fill of each
+frame after the first overlaps the frame before it, so in sustained operation
+a frame takes
+
+.. code-block:: text
+
+   cycles = sum over cells (1 or 2) + 2 * rows + conflicts + setup
+
+or the input time of its source rows (256 cycles a row), whichever is longer.
+For the 96x160 grid with every cell in the shared banks this is at most
+30,720 + 320 + 154 + 64 = 31,258 cycles, against 33,000. The source region of
+a sustained frame must therefore be at most 120 rows. The testbench geometry
+and its figures are given in Testbench geometry below.
+
+Testbench geometry
+------------------
+
+(Filled in from the reference model.)
+
+Floorplan
+---------
+
+(Filled in from the first synthesis.)
+
+Verification
+------------
+
+(Filled in with the testbench runs.)

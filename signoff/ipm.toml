@@ -1,0 +1,35 @@
+# ipm sign-off configuration
+include = "signoff/ipm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ipm/1_synth.v"
+odb = "build/ipm/6_final.odb"
+gds = "build/ipm/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ipm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipm_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously from outside and released through its own two-flop synchronizer"
+
+[power]
+workload = "test=workload"
