@@ -222,14 +222,17 @@ For each output row the projection computes a *window* of frame rows, in level
 1. Evaluate the row's two end cells (u = 0 and u = width - 1) as described
    under Projection. If both have W > 0, take ``ylo`` and ``yhi`` as the
    smaller and larger of their y, widened by 32 (half a pixel in 10.6) on
-   each side, and the fine levels ``Lmin`` and ``Lmax`` from their ``lod16``
-   widened by 1 on each side. If either end cell has W not positive, take
+   each side, and the fine levels ``Lmin = max(min(lod16) - 1, 0) >> 4`` and
+   ``Lmax = min(max(lod16) + 1, 47) >> 4`` from their clamped ``lod16``. If either end cell has W not positive, take
    ``ylo = 0``, ``yhi = SRC_ROWS * 64 - 1``, ``Lmin = 0`` and ``Lmax = 2``.
    Clamp ``ylo`` and ``yhi`` to that same range.
 2. For every level L from ``Lmin`` to ``Lmax + 1``, the rows used are
    ``min(ylo >> (6 + L), last(L))`` to ``min((yhi >> (6 + L)) + 1, last(L))``
    with ``last(L) = (SRC_ROWS >> L) - 1``. In level 0 rows these are
-   ``jlo << L`` to ``((jhi + 1) << L) - 1``.
+   ``((jlo + 1) << L) - 1`` to ``((jhi + 1) << L) - 1``. A level L row is
+   counted by its last level 0 row at both ends, because it is complete only
+   after that row and is overwritten only by level L row ``jlo + 32``, which
+   completes at least 64 level 0 rows later.
 3. The window's lower end ``lo`` is the least of these over the levels, and
    its upper end ``hi`` the greatest.
 4. Raise ``lo`` to the previous row's ``lo`` of the same frame if it is below
@@ -251,12 +254,13 @@ to 20, so an inner cell of a row lies less than 0.26 pixel outside its end
 cells when W keeps its sign. The level of detail is monotonic in its
 inputs except at seed-table steps, where it can move by one sixteenth.
 
-Every cell is checked against its row's window after it is projected. Its
-level 0 rows run from the least ``j << L`` to the greatest
-``((j' + 1) << L) - 1`` over its two levels (j and j' as in Gather below). A
-cell that needs a row outside the window gets the border value and sets
-``STATUS.WINDOW``. A cell that needs a missing row gets the border value and
-sets no further flag. Together with the cut, these rules make the output
+Every cell inside the source region is checked against its row's window
+after it is projected. Its level 0 rows run from the least
+``((j + 1) << L) - 1`` to the greatest ``((j' + 1) << L) - 1`` over its two
+levels (j and j' as in Gather below). A cell that needs a row outside the
+window gets the border value and sets ``STATUS.WINDOW``. Otherwise, a cell
+that needs a missing row (at or beyond the frame's received rows) gets the
+border value and sets no further flag. Together with the cut, these rules make the output
 independent of input timing, and no matrix and no malformed frame can
 deadlock the block.
 
@@ -279,8 +283,9 @@ grid cell (u, v):
 
 X, Y and W are stepped by 32-bit two's-complement addition, once a cell along
 a row and once a row at the row start. The DSP must scale the matrix so that
-they do not overflow over the grid, and for full precision so that W lies
-between 2^16 and 2^30 where the grid meets the road.
+they do not overflow over the grid. For full precision W should be at least
+2^16 where the grid meets the road. Because X is about x W, a source region
+512 pixels wide keeps W below 2^22.
 
 Reciprocal
 ~~~~~~~~~~
@@ -296,8 +301,9 @@ All shifts below are on integers, and ``>>`` is arithmetic (floor).
    ``r0 = SEED[i] = floor(2^17 / (129 + 2 i) + 1/2)`` (10 bits, from 1016 down
    to 514).
 4. One Newton step: ``e = m * r0``, ``f = 2^(R+11) - e``,
-   ``r = (r0 * f) >> 20``. Then 2^(R-1) < r < 2^R, and ``r / 2^(2R)`` is
-   close to ``1 / m``.
+   ``r = (r0 * f) >> 20``. Then r fits in R bits, its top bit is set for
+   every mantissa but those just below 2^(R+1), and ``r / 2^(2R)`` is close
+   to ``1 / m``.
 
 Coordinates
 ~~~~~~~~~~~
@@ -473,7 +479,180 @@ and its figures are given in Testbench geometry below.
 Testbench geometry
 ------------------
 
-(Filled in from the reference model.)
+The testbench frames come from a pinhole camera with a focal length of 443
+pixels, mounted 1.2 m above a flat road with its optical axis level. The
+camera image is 512 by 288 pixels with its principal point at column 255.5 and
+row 143.5, pixel centres at integer coordinates. A pitch correction of +3
+degrees (nose up) moves the road about 23 rows down the image, and -3 degrees
+moves it up by the same amount. ``model/geometry.py`` computes every figure
+below, and ``model/gen_vectors.py`` renders the frames from it (a textured
+road with lane marks and per-pixel noise).
+
+The BEV grid is 96 cells by 160 rows. It spans 12.8 m across the road
+(-6.4 m to +6.4 m, 0.1333 m a cell) and 6 m to 46 m ahead (0.25 m a row).
+Row 0 is the farthest, so source rows do not decrease from one grid row to the
+next. Cell (u, v) samples the road point at the centre of its cell.
+
+Matrices
+~~~~~~~~
+
+The matrix is ``H = s K A G``, rounded to integers, with the scale
+``s = 45000``:
+
+* ``G`` maps (u, v, 1) to the road point relative to the camera,
+  (-6.4 + 0.1333 (u + 0.5), -1.2, 46 - 0.25 (v + 0.5)) in metres;
+* ``A`` holds the camera's right, down and forward axes as rows, for the
+  pitch of the frame;
+* ``K`` is the camera matrix with the crop folded in,
+  ``[[443, 0, 255.5], [0, 443, 143.5 - c], [0, 0, 1]]``, where c is the first
+  camera row of the crop.
+
+W is then 45,000 times the depth in metres, from 272,355 to 2,064,375
+(2^18.06 to 2^20.98) over the grid. H3 and H6 are 0, so W is constant along a
+row and every cell of a row has the same level of detail.
+
+The DSP crops the source region to the rows that the grid reads. The crop
+starts at the first row read, rounded down to a multiple of 8 so that the
+levels keep the alignment of the camera image, and SRC_ROWS is the number of
+rows read, rounded up to a multiple of 8.
+
+.. list-table:: Matrices and crops
+   :header-rows: 1
+
+   * - Item
+     - -3 degrees
+     - 0 degrees
+     - +3 degrees
+   * - Crop (camera rows)
+     - 128 to 215
+     - 152 to 239
+     - 176 to 263
+   * - ``SRC_ROWS``
+     - 88
+     - 88
+     - 88
+   * - ``H0``
+     - 2658000
+     - 2658000
+     - 2658000
+   * - ``H1``
+     - -2870436
+     - -2874375
+     - -2870436
+   * - ``H2``
+     - 401192043
+     - 401192812
+     - 399747884
+   * - ``H3``
+     - 0
+     - 0
+     - 0
+   * - ``H4``
+     - 86693
+     - 95625
+     - 104295
+   * - ``H5``
+     - 8024801
+     - 6374813
+     - 4843006
+   * - ``H6``
+     - 0
+     - 0
+     - 0
+   * - ``H7``
+     - -11235
+     - -11250
+     - -11235
+   * - ``H8``
+     - 2064372
+     - 2064375
+     - 2058720
+
+Every frame needs 88 source rows, well within the 120 rows that the input
+rate allows. The widest window of an output row is 24 rows, against the
+32-row ring, and no cell of these frames fails the window check.
+
+Cycle figures
+~~~~~~~~~~~~~
+
+The figures follow the Throughput section: one cycle for a cell at fine
+level 0 or outside, two cycles for a cell at fine level 1 or 2, two cycles a
+row and 64 cycles of setup. Bank conflicts are left out, so a measured frame
+exceeds these figures by its conflict stalls. A sustained frame takes
+the longer of this count and its input time (88 rows at 256 cycles). The first
+frame after reset adds the fill of the rows that its first output row needs,
+at 256 cycles a row.
+
+.. list-table:: Sustained 96x160 frame
+   :header-rows: 1
+
+   * - Item
+     - -3 degrees
+     - 0 degrees
+     - +3 degrees
+   * - Cells at fine level 0
+     - 6,336
+     - 6,336
+     - 6,240
+   * - Cells at fine level 1 or 2
+     - 8,585
+     - 8,579
+     - 8,661
+   * - Cells outside
+     - 439
+     - 445
+     - 459
+   * - Projection cycles
+     - 24,329
+     - 24,323
+     - 24,405
+   * - Input cycles
+     - 22,528
+     - 22,528
+     - 22,528
+   * - Frame cycles (limit 33,000)
+     - 24,329
+     - 24,323
+     - 24,405
+   * - Rows for the first output row
+     - 8
+     - 6
+     - 6
+   * - First frame cycles
+     - 26,377
+     - 25,859
+     - 25,941
+
+The longest sustained frame is 24,405 cycles at +3 degrees, which leaves
+8,595 cycles (26%) for conflicts and row turnaround against 33,000.
+
+The 384x640 grid covers the same road at a quarter of the cell size in each
+direction, so most of its cells sit at level 0. As a single frame it needs the
+same crops, a window of at most 12 rows, and the cycles below against 520,000.
+
+.. list-table:: Single 384x640 frame
+   :header-rows: 1
+
+   * - Item
+     - -3 degrees
+     - 0 degrees
+     - +3 degrees
+   * - Cells at fine level 0
+     - 233,863
+     - 233,528
+     - 233,094
+   * - Cells at fine level 1 or 2
+     - 4,883
+     - 5,107
+     - 5,297
+   * - Cells outside
+     - 7,014
+     - 7,125
+     - 7,369
+   * - Frame cycles with fill
+     - 254,035
+     - 253,747
+     - 253,937
 
 Floorplan
 ---------

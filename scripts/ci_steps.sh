@@ -31,7 +31,7 @@ step() {
 
 step lock signoff lock
 step vectors make --no-print-directory vectors-check
-step model python3 -m unittest discover -s model -p 'test_*.py'
+step model python3 model/test_model.py
 step bench signoff run signoff/ipm.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
 step x-check make --no-print-directory x-check
 step grid-cycles make --no-print-directory grid-cycles
