@@ -111,7 +111,7 @@ A beat carries two pixels: bits 7:0 are the pixel at the even column 2k and
 bits 15:8 the pixel at 2k+1, where k is the beat's place in its line. A line
 is 512 pixels (256 beats) and ends with ``tlast``. ``tuser`` marks the first
 beat of a frame. The frame height comes from ``SRC_ROWS`` of the frame's
-parameter set (16 to 1023 rows).
+parameter set (16 to 1023 rows; a smaller value is taken as 16).
 
 Malformed input never stalls the block:
 
@@ -129,11 +129,16 @@ Malformed input never stalls the block:
 Frame start
 ~~~~~~~~~~~
 
-The first beat of a frame is accepted only when the *waiting set* is free.
-The waiting set holds the parameters of a frame whose input has started but
-whose projection has not. When the first beat is accepted, the pending
-shadow set (if any) is copied into the frame set in that cycle, and the
-frame takes the frame set as it then stands. A frame with no pending set
+A frame starts when its first beat has been accepted and the *waiting set*
+is free. The waiting set holds the parameters of a frame whose input has
+started but whose projection has not. The first beat of a complete frame is
+refused (``tready`` low) while the waiting set is full. A ``tuser`` beat that
+arrives in mid-frame is transferred and held, and ends the frame before it at
+once. The frame also waits until the derived rows of the frame before the
+previous one are complete, so the builder tracks the end rows of two frames
+only. On the edge after the start (the copy edge), the pending shadow set, if
+any, is copied into the frame set, and the frame takes the frame set as it
+then stands. A frame with no pending set
 keeps the parameters of the frame before it. If the frame's ``ENABLE`` is 0,
 its beats are dropped, it occupies no ring rows and produces no output, and
 the waiting set stays free. Otherwise the waiting set is marked full until the
@@ -211,8 +216,9 @@ numbers, compared modulo 2^16:
 * ``band_keep`` (projection): no row at or above it may be overwritten.
 
 The builder accepts the first beat of global row g only when
-``g - band_keep < 32``. Writing level 0 row g overwrites row g - 32, which
-lies below ``band_keep``. The derived rows that row g completes overwrite rows
+``g - min(band_keep, band_done) < 32``. Writing level 0 row g overwrites row
+g - 32, which lies below ``band_keep`` and has already been read back for the
+levels above it. The derived rows that row g completes overwrite rows
 at least 32 level-L rows older, which lie further below, so one comparison
 protects every level.
 
@@ -405,9 +411,13 @@ input register G0.
 
 A two-cycle cell's fine quad is held one cycle at edge 3 so that both quads
 enter the interpolation together, so such a cell reaches the blend one cycle
-later. A cell thus reaches its filtered value within eight cycles, which is
-the depth of the tracking queue (an eight-entry queue of each issued cell's
-weights, blend, word selects and flags).
+later. A cell thus reaches its filtered value within eight cycles. The
+tracking of cells in flight is done by the pipeline itself: each cell's
+weights, blend, word selects and flags move with it through G0, the sampled
+and captured stages and the quad register, and at most seven cells lie between
+G0 and the output buffer. The banks, addresses and word selects are formed
+from the projection's output in the cycle before edge 0 and loaded into G0
+with the cell.
 
 For each bank, the arbiter decides in cycle t who drives the access that the
 SRAM samples at edge t+1, in this order:

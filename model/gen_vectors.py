@@ -286,6 +286,14 @@ def third_frame_case():
     return case, ipm_model.FRAME_ERROR
 
 
+def grid_case():
+    case = Case("grid_384x640", "One 384x640 frame at +3 degrees from reset, over the same road as the workload (the cycle count of the large grid, run outside the bench).")
+    camera, start, frame = geometry.frame_parameters(3.0, grid=geometry.LARGE_GRID)
+    case.load(frame)
+    case.frame(camera.image(start, frame["src_rows"]))
+    return case
+
+
 def pitch_cycle(count):
     return [geometry.PITCHES[index % len(geometry.PITCHES)] for index in range(count)]
 
@@ -301,6 +309,7 @@ def cases():
     yield roll_case()
     yield src_rows_116_case()
     yield third_frame_case()
+    yield grid_case(), 0
 
 
 # Checks that each case does what it is for
@@ -345,7 +354,7 @@ def main():
         if status & 0xFFFF != flags:
             raise SystemExit(f"{case.name}: STATUS flags {status & 0xFFFF:#x}, expected {flags:#x}")
         cells = 4 * len(output)
-        if case.name != "workload":
+        if case.name not in ("workload", "grid_384x640"):
             total_cells += cells
         print(f"{case.name}: {len(case.stream())} input beats, {len(case.writes)} writes, "
               f"{len(output)} output beats ({cells} cells), STATUS {status:#010x}", flush=True)

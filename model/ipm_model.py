@@ -35,6 +35,10 @@ def last_row(src_rows, level):
     return (src_rows >> level) - 1
 
 
+# frame heights below this are raised to it
+MIN_SRC_ROWS = 16
+
+
 class Registers:
     def __init__(self):
         self.shadow = {"h": [0] * 9, "width": 0, "height": 0, "src_rows": 0, "border": 0, "enable": 0}
@@ -65,6 +69,7 @@ class Registers:
     def start_frame(self):
         if self.pending:
             self.frame = copy_set(self.shadow)
+            self.frame["src_rows"] = max(self.frame["src_rows"], MIN_SRC_ROWS)
             self.pending = False
         return copy_set(self.frame)
 
