@@ -1,0 +1,85 @@
+# ipm functional mode
+
+# core clock
+create_clock -name clk -period 8.6956 [get_ports clk]
+set_clock_uncertainty -setup 0.2609 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# register clock
+# The chip divides clk by two and delivers the result on its own port, edge-aligned with clk.
+# Declaring it a generated clock of clk times the crossing as a synchronous one.
+create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_ports axil_clk]
+set_clock_uncertainty -setup 0.5218 [get_clocks axil_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+# The chip holds scan_en and test_mode low in functional mode, so every clock gate follows its
+# enable and both reset synchronizers are in the reset path.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set register_edge [at_mean_arrival axil_clk]
+
+# pixel stream
+set pixel_inputs [get_ports {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tlast s_axis_pix_tuser}]
+set_input_delay {*}$core_edge -max 3.5 $pixel_inputs
+set_input_delay {*}$core_edge -min 0.0 $pixel_inputs
+set_output_delay {*}$core_edge -max 3.5 [get_ports s_axis_pix_tready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports s_axis_pix_tready]
+
+# BEV stream
+set bev_outputs [get_ports {m_axis_bev_tdata[*] m_axis_bev_tvalid m_axis_bev_tlast m_axis_bev_tuser}]
+set_output_delay {*}$core_edge -max 4.3 $bev_outputs
+set_output_delay {*}$core_edge -min 0.0 $bev_outputs
+set_input_delay {*}$core_edge -max 4.3 [get_ports m_axis_bev_tready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports m_axis_bev_tready]
+
+# AXI4-Lite
+set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay {*}$register_edge -max 7.8 $axil_inputs
+set_input_delay {*}$register_edge -min 0.0 $axil_inputs
+set_output_delay {*}$register_edge -max 7.8 $axil_outputs
+set_output_delay {*}$register_edge -min 0.0 $axil_outputs
+
+# scan ports
+# Chains 0 to 6 shift on clk and chain 7 on axil_clk. They carry the default port budget here,
+# where scan_en keeps every chain out of the capture path.
+set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_edge -max 3.5 $core_scan
+set_input_delay {*}$core_edge -min 0.0 $core_scan
+set_output_delay {*}$core_edge -max 3.5 $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
+set_input_delay {*}$register_edge -max 3.5 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_edge -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_edge -max 3.5 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_edge -min 0.0 [get_ports {scan_out[7]}]
+
+# asynchronous resets
+# rst_n and axil_rst_n are asserted asynchronously and released through two-flop synchronizers
+# in their own domain. The input delays give them an arrival on that domain's clock, so that
+# every synchronizer input counts as constrained. The bound of one period then replaces the
+# setup check, and the hold and removal checks are cut because the synchronizers own the release.
+set_input_delay {*}$core_edge -max 3.5 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
+set_input_delay {*}$register_edge -max 3.5 [get_ports axil_rst_n]
+set_input_delay {*}$register_edge -min 0.0 [get_ports axil_rst_n]
+set_max_delay 8.6956 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 17.3912 -ignore_clock_latency -from [get_ports axil_rst_n]
+set_false_path -hold -from [get_ports axil_rst_n]
