@@ -209,10 +209,11 @@ The band ring
 The builder and the projection share the ring through two 16-bit global row
 numbers, compared modulo 2^16:
 
-* ``band_done`` (builder): every global row below it is complete at every
-  level it feeds, or will never be written. It advances after the derived
-  rows of a pair are written, and jumps to the next frame's ``F`` when a
-  frame's input ends.
+* ``band_done`` (builder): every level L row whose last level 0 row lies
+  below it is complete, or will never be written. It advances by two after
+  the derived rows of a level 0 pair are written, and jumps to the next
+  frame's ``F`` once a frame's input has ended and its last pairs are
+  derived.
 * ``band_keep`` (projection): no row at or above it may be overwritten.
 
 The builder accepts the first beat of global row g only when
@@ -243,12 +244,25 @@ For each output row the projection computes a *window* of frame rows, in level
    its upper end ``hi`` the greatest.
 4. Raise ``lo`` to the previous row's ``lo`` of the same frame if it is below
    it. Rows are released in order.
-5. Cut ``hi`` to ``lo + 31`` if it is above it. This is the window.
+5. Cut ``hi`` to ``lo + 30`` if it is above it. This is the window. The
+   cut leaves one row spare because ``band_done`` passes ``hi`` only when
+   the whole pair that holds ``hi`` is written, and that pair must not
+   overwrite row ``lo``.
 
-The row's cells issue once ``F + hi < band_done``. ``band_keep`` is
-``F + lo`` of the oldest row whose reads are not finished, or of the latest
-row when none is in flight. When the projection has no frame, it is the
-waiting frame's ``F``. The end cells of row v + 1 are evaluated while row v
+The row's cells issue once ``F + hi < band_done``. ``band_keep`` is formed
+in this order of precedence, and so never decreases:
+
+1. ``F + lo`` of the oldest row whose reads are not finished, of any frame;
+2. if the projection has a frame, ``F + lo`` of its latest row, or its ``F``
+   before its first window is formed;
+3. if a frame is waiting, its ``F``;
+4. otherwise the greater of ``band_keep`` and ``band_done``.
+
+The first beat of every frame is checked against the ring before its
+``ENABLE`` is known. A frame with ``ENABLE`` 0 leaves ``F``, ``rx_first_row``,
+``rx_end_row`` and ``prev_end_row`` unchanged. After taking a waiting frame,
+the projection ignores ``wait_full`` until the builder has cleared it, so a
+grid of height 0 is not taken twice. The end cells of row v + 1 are evaluated while row v
 issues, so a row whose rows are present starts two cycles after the row
 before it.
 
@@ -435,13 +449,24 @@ t+1, holds G0 and the projection pipeline at edge t+2, so the cell that G0
 loaded at edge t+1 is sampled one edge late and no cell is lost. A stall lasts
 exactly one cycle, and the replay cannot itself be forced.
 
+While the stall is set, G0 drives no access of its own and only the replay
+is granted. A lost access is read on the banks it won, and those captures are
+never used. A two-cycle cell whose fine access is lost moves to its coarse
+cycle at the verdict edge, is held by the stall, and issues its coarse access
+after the replay. The fine-quad register loads only on fine quads and holds
+until its coarse quad is taken, because a replayed coarse access arrives two
+cycles after the fine quad. The head of a builder queue that has waited four
+cycles counts as full, so every builder request is granted within six cycles
+however busy the gather keeps its bank.
+
 The capture register of each SRAM loads only in the cycle after a read of
 that SRAM. Builder reads use the same capture registers, which is safe
 because each read's data is taken in the cycle after its capture.
 
 The gather loads a cell into G0 only when the output buffer has room for it
 and for every cell in flight behind it, so ``m_axis_bev_tready`` low never
-stalls the SRAM pipeline. The projection pipeline is held while G0 is held.
+stalls the SRAM pipeline. A cell counts as in flight until the cycle after it
+enters the buffer, because the buffer's free count is registered. The projection pipeline is held while G0 is held.
 
 Filter
 ------
@@ -668,6 +693,18 @@ Floorplan
 ---------
 
 (Filled in from the first synthesis.)
+
+Protocol models
+---------------
+
+The band ring and the gather pipeline are model-checked in Murphi at reduced
+sizes (``make model``, outside CI). ``model/murphi/README.rst`` gives the
+sizes, what each model checks and what it leaves out, and
+``model/murphi/findings.rst`` gives every counterexample with its directed
+test. The rules above include what the models found: the order of precedence
+of ``band_keep``, the builder's check against ``band_done``, the cut to
+``lo + 30``, the fine-quad hold, the in-flight count for the credit rule and
+the four-cycle aging of builder queue heads.
 
 Verification
 ------------

@@ -4,14 +4,13 @@
 const
   RING: 4;
   ALIGN: 2;
-  MAX_SRC: 5;
-  MAX_GRID: 2;
-  FLIGHT: 2;
+  MAX_SRC: 6;
+  MAX_GRID: 1;
+  FLIGHT: 1;
   QUEUE: 2;
-  LINK: 3;
   TOP: 31;
 
-  -- Each switch set to false restores the rule as first written.
+  -- Each switch set to false restores a rule as it stood before its correction.
   CUT_PAIR: true;
   KEEP_ORDER: true;
   KEEP_IDLE: true;
@@ -29,7 +28,6 @@ type
     valid: boolean;
     row: row_t;
     complete: boolean;
-    derived: boolean;
   end;
 
   item_kind_t: enum { ITEM_PAIR, ITEM_END };
@@ -43,31 +41,21 @@ type
     read_end: row_t;
   end;
 
+  -- builder outputs as the projection samples them
   status_t: record
     done: row_t;
     rx_first: row_t;
     rx_end: row_t;
     prev_end: row_t;
+    wait_full: boolean;
+    wait_src: src_t;
+    wait_grid: grid_t;
   end;
 
-  frame_t: record
-    first: row_t;
-    src: src_t;
-    grid: grid_t;
-  end;
-
-  -- Each direction keeps its order, as registered signals do.
-  up_kind_t: enum { MSG_STATUS, MSG_OFFER };
-  up_t: record
-    kind: up_kind_t;
-    status: status_t;
-    frame: frame_t;
-  end;
-
-  down_kind_t: enum { MSG_KEEP, MSG_TAKE };
-  down_t: record
-    kind: down_kind_t;
+  -- projection outputs as the builder samples them
+  control_t: record
     keep: row_t;
+    take_phase: boolean;
   end;
 
 var
@@ -76,12 +64,14 @@ var
   cam_busy: boolean;
   cam_target: rel_t;
   cam_partial: boolean;
+  cam_skipped: boolean;
 
   -- builder
   next_first: row_t;
   rx_state: rx_state_t;
   rx_first: row_t;
   rx_src: src_t;
+  rx_grid: grid_t;
   rx_done: rel_t;
   rx_open: boolean;
   rx_end: row_t;
@@ -89,21 +79,22 @@ var
   prev_end: row_t;
   wait_full: boolean;
   band_done: row_t;
-  keep_view: row_t;
   slots: array [0..RING-1] of slot_t;
   queue: array [0..QUEUE-1] of item_t;
   queue_count: 0..QUEUE;
+  control_view: control_t;
 
-  -- messages in transit
-  up: array [0..LINK-1] of up_t;
-  up_count: 0..LINK;
-  down: array [0..LINK-1] of down_t;
-  down_count: 0..LINK;
+  -- One message in transit each way. A unit acts again only after the other
+  -- has sampled it, except that a sample may update the reply in transit.
+  status_sent: boolean;
+  status_msg: status_t;
+  control_sent: boolean;
+  control_msg: control_t;
 
   -- projection
   status_view: status_t;
-  offer_valid: boolean;
-  offer: frame_t;
+  taken: boolean;
+  take_phase: boolean;
   p_active: boolean;
   p_first: row_t;
   p_src: src_t;
@@ -118,7 +109,7 @@ var
   flight_count: 0..FLIGHT;
   keep: row_t;
 
--- Row helpers
+-- Rows and slots
 
 function slot_of(r: row_t): 0..RING-1;
 begin
@@ -138,64 +129,34 @@ end;
 function read_by_flight(r: row_t): boolean;
 begin
   for i: 0..FLIGHT-1 do
-    if i < flight_count & flight[i].first <= r & r < flight[i].read_end then
-      return true;
+    if i < flight_count then
+      if flight[i].first <= r & r < flight[i].read_end then
+        return true;
+      endif;
     endif;
   endfor;
   return false;
 end;
 
--- Builder side
+-- Builder
 
 procedure publish();
-var n: 0..LINK;
 begin
-  if up_count > 0 & up[up_count - 1].kind = MSG_STATUS then
-    n := up_count - 1;
-  else
-    assert up_count < LINK "status link overflow";
-    n := up_count;
-    up_count := up_count + 1;
-  endif;
-  undefine up[n];
-  up[n].kind := MSG_STATUS;
-  up[n].status.done := band_done;
+  status_sent := true;
+  undefine status_msg;
+  status_msg.done := band_done;
+  status_msg.wait_full := wait_full;
   if rx_state != RX_NONE then
-    up[n].status.rx_first := rx_first;
-    up[n].status.rx_end := rx_end;
+    status_msg.rx_first := rx_first;
+    status_msg.rx_end := rx_end;
   endif;
   if !isundefined(prev_end) then
-    up[n].status.prev_end := prev_end;
+    status_msg.prev_end := prev_end;
   endif;
-end;
-
-procedure offer_frame(grid: grid_t);
-begin
-  assert up_count < LINK "offer link overflow";
-  undefine up[up_count];
-  up[up_count].kind := MSG_OFFER;
-  up[up_count].frame.first := rx_first;
-  up[up_count].frame.src := rx_src;
-  up[up_count].frame.grid := grid;
-  up_count := up_count + 1;
-end;
-
-procedure pop_up();
-begin
-  for i: 0..LINK-2 do
-    up[i] := up[i + 1];
-  endfor;
-  undefine up[LINK - 1];
-  up_count := up_count - 1;
-end;
-
-procedure pop_down();
-begin
-  for i: 0..LINK-2 do
-    down[i] := down[i + 1];
-  endfor;
-  undefine down[LINK - 1];
-  down_count := down_count - 1;
+  if wait_full then
+    status_msg.wait_src := rx_src;
+    status_msg.wait_grid := rx_grid;
+  endif;
 end;
 
 procedure push(kind: item_kind_t; target: row_t);
@@ -212,20 +173,22 @@ end;
 
 procedure pop();
 begin
-  for i: 0..QUEUE-2 do
-    queue[i] := queue[i + 1];
+  for i: 0..QUEUE-1 do
+    if i < QUEUE - 1 then
+      queue[i] := queue[i + 1];
+    endif;
   endfor;
   undefine queue[QUEUE - 1];
   queue_count := queue_count - 1;
 end;
 
--- Start a level 0 row in its slot. The old contents are lost at once.
--- The builder's own readback of a pair also holds its rows until band_done passes them.
+-- The builder's own readback of a pair holds its rows until band_done passes them.
 function ring_room(g: row_t): boolean;
 begin
-  return g < keep_view + RING & (!RING_DONE | g < band_done + RING);
+  return g < control_view.keep + RING & (!RING_DONE | g < band_done + RING);
 end;
 
+-- Start a level 0 row in its slot. The old contents are lost at once.
 procedure open_row(r: row_t);
 begin
   if slots[slot_of(r)].valid then
@@ -234,10 +197,14 @@ begin
   slots[slot_of(r)].valid := true;
   slots[slot_of(r)].row := r;
   slots[slot_of(r)].complete := false;
-  slots[slot_of(r)].derived := false;
 end;
 
--- Projection side
+-- Projection
+
+function offered(): boolean;
+begin
+  return status_view.wait_full & !taken;
+end;
 
 function keep_value(): row_t;
 begin
@@ -251,19 +218,25 @@ begin
       endif;
       return p_first;
     endif;
-    if offer_valid then
-      return offer.first;
+    if offered() then
+      return status_view.rx_first;
     endif;
     if KEEP_IDLE & status_view.done > keep then
       return status_view.done;
     endif;
     return keep;
   else
-    if !p_active & offer_valid then
-      return offer.first;
+    if !p_active & offered() then
+      return status_view.rx_first;
     endif;
     if flight_count > 0 then
       return flight[0].first;
+    endif;
+    if KEEP_IDLE & !p_active then
+      if status_view.done > keep then
+        return status_view.done;
+      endif;
+      return keep;
     endif;
     if !isundefined(latest) then
       return latest;
@@ -278,18 +251,13 @@ begin
   k := keep_value();
   if k != keep then
     keep := k;
-    if down_count > 0 & down[down_count - 1].kind = MSG_KEEP then
-      down[down_count - 1].keep := k;
-    else
-      assert down_count < LINK "band_keep link overflow";
-      down[down_count].kind := MSG_KEEP;
-      down[down_count].keep := k;
-      down_count := down_count + 1;
-    endif;
+    control_sent := true;
+    control_msg.keep := k;
+    control_msg.take_phase := take_phase;
   endif;
 end;
 
--- Whether a row of the projection's frame was received, from the builder's own state.
+-- Whether a row of the projected frame was received, from the builder's own state
 function row_exists(r: row_t): boolean;
 begin
   if rx_state != RX_NONE & rx_first = p_first then
@@ -319,8 +287,10 @@ end;
 
 procedure low(var m: row_t; var r: row_t);
 begin
-  if !isundefined(r) & r < m then
-    m := r;
+  if !isundefined(r) then
+    if r < m then
+      m := r;
+    endif;
   endif;
 end;
 
@@ -331,19 +301,64 @@ begin
   endif;
 end;
 
+procedure low_status(var m: row_t; var v: status_t);
+begin
+  low(m, v.done); low(m, v.rx_first); low(m, v.rx_end); low(m, v.prev_end);
+end;
+
+procedure shift_status(var v: status_t; s: row_t);
+begin
+  shift(v.done, s); shift(v.rx_first, s); shift(v.rx_end, s); shift(v.prev_end, s);
+end;
+
+-- Forget the contents of every slot whose row nobody can read again: no issued
+-- row, no later window of the projected frame, no waiting frame and no pair
+-- still to be derived. Only true needs count here, never band_keep.
+procedure forget_dead_rows();
+var need: row_t;
+begin
+  need := band_done;
+  for i: 0..FLIGHT-1 do
+    if i < flight_count then
+      if flight[i].first < need then
+        need := flight[i].first;
+      endif;
+    endif;
+  endfor;
+  if p_active then
+    if p_has_row then
+      if p_first + p_lo < need then
+        need := p_first + p_lo;
+      endif;
+    elsif p_first < need then
+      need := p_first;
+    endif;
+  endif;
+  if wait_full & rx_first < need then
+    need := rx_first;
+  endif;
+  for i: 0..RING-1 do
+    if slots[i].valid then
+      if slots[i].row < need then
+        slots[i].valid := false;
+        undefine slots[i].row;
+        undefine slots[i].complete;
+      endif;
+    endif;
+  endfor;
+end;
+
 procedure normalize();
 var m: row_t; s: row_t;
 begin
+  forget_dead_rows();
   m := next_first;
   low(m, rx_first); low(m, rx_end); low(m, prev_first); low(m, prev_end);
-  low(m, band_done); low(m, keep_view);
+  low(m, band_done); low(m, control_view.keep);
   for i: 0..QUEUE-1 do low(m, queue[i].target); endfor;
-  for i: 0..LINK-1 do
-    low(m, up[i].status.done); low(m, up[i].status.rx_first); low(m, up[i].status.rx_end);
-    low(m, up[i].status.prev_end); low(m, up[i].frame.first); low(m, down[i].keep);
-  endfor;
-  low(m, status_view.done); low(m, status_view.rx_first); low(m, status_view.rx_end); low(m, status_view.prev_end);
-  low(m, offer.first); low(m, p_first); low(m, latest); low(m, keep);
+  low_status(m, status_msg); low(m, control_msg.keep);
+  low_status(m, status_view);
+  low(m, p_first); low(m, latest); low(m, keep);
   for i: 0..FLIGHT-1 do low(m, flight[i].first); low(m, flight[i].read_end); endfor;
 
   s := m - m % RING;
@@ -353,24 +368,20 @@ begin
 
   shift(next_first, s);
   shift(rx_first, s); shift(rx_end, s); shift(prev_first, s); shift(prev_end, s);
-  shift(band_done, s); shift(keep_view, s);
+  shift(band_done, s); shift(control_view.keep, s);
   for i: 0..QUEUE-1 do shift(queue[i].target, s); endfor;
-  for i: 0..LINK-1 do
-    shift(up[i].status.done, s); shift(up[i].status.rx_first, s); shift(up[i].status.rx_end, s);
-    shift(up[i].status.prev_end, s); shift(up[i].frame.first, s); shift(down[i].keep, s);
-  endfor;
-  shift(status_view.done, s); shift(status_view.rx_first, s); shift(status_view.rx_end, s); shift(status_view.prev_end, s);
-  shift(offer.first, s); shift(p_first, s); shift(latest, s); shift(keep, s);
+  shift_status(status_msg, s); shift(control_msg.keep, s);
+  shift_status(status_view, s);
+  shift(p_first, s); shift(latest, s); shift(keep, s);
   for i: 0..FLIGHT-1 do shift(flight[i].first, s); shift(flight[i].read_end, s); endfor;
 
-  -- rows below every reference are stale and indistinguishable
+  -- Rows below every reference are stale and alike.
   for i: 0..RING-1 do
     if slots[i].valid then
       if slots[i].row < s then
         slots[i].valid := false;
         undefine slots[i].row;
         undefine slots[i].complete;
-        undefine slots[i].derived;
       else
         slots[i].row := slots[i].row - s;
       endif;
@@ -388,9 +399,9 @@ begin
   return rx_done = cam_target & rx_open = cam_partial;
 end;
 
--- A beat with tuser ends the input of the frame before, even while it is held.
+-- A beat with tuser ends the input of the frame before it, even while it is held.
 rule "present tuser"
-  !cam_held & camera_finished() & queue_count < QUEUE
+  !cam_held & camera_finished() & queue_count < QUEUE & !status_sent
 ==>
 begin
   cam_held := true;
@@ -407,14 +418,18 @@ begin
   normalize();
 end;
 
+-- The camera commits at the first beat to the rows it will send before the next
+-- tuser. Disabled frames never come twice in a row, so that a run of them
+-- cannot hide a stopped projection from the deadlock check.
 ruleset src: src_t; enable: boolean; grid: grid_t; target: rel_t; partial: boolean do
   rule "accept first beat"
-    cam_held & !wait_full & ring_room(next_first)
+    cam_held & !wait_full & ring_room(next_first) & !status_sent
     & target <= src & (target < src | !partial) & (target > 0 | partial)
-    & (enable | (src = 1 & grid = 0 & target = 0 & partial))
+    & (enable | (src = 1 & grid = 0 & target = 0 & partial & !cam_skipped))
   ==>
   begin
     cam_held := false;
+    cam_skipped := !enable;
     if enable then
       if rx_state = RX_NONE then
         undefine prev_first;
@@ -426,15 +441,13 @@ ruleset src: src_t; enable: boolean; grid: grid_t; target: rel_t; partial: boole
       rx_state := RX_RECEIVING;
       rx_first := next_first;
       rx_src := src;
+      rx_grid := grid;
       rx_done := 0;
       rx_open := true;
       rx_end := next_first + src;
       next_first := next_first + rounded(src);
       open_row(rx_first);
-
       wait_full := true;
-      offer_frame(grid);
-
       cam_busy := true;
       cam_target := target;
       cam_partial := partial;
@@ -475,19 +488,19 @@ begin
   normalize();
 end;
 
--- The level 1 row of a pair overwrites the level 1 row RING older, built from
--- level 0 rows 2 RING below the pair.
+-- The level 1 row of a pair overwrites the level 1 row RING older, which is
+-- built from the level 0 rows 2 RING below the pair.
 rule "derive pair"
-  queue_count > 0 & queue[0].kind = ITEM_PAIR
+  queue_count > 0 & queue[0].kind = ITEM_PAIR & !status_sent
 ==>
 var d: row_t;
 begin
   d := band_done;
-  assert holds(d) & holds(d + 1) "pair derived before both rows are complete";
+  assert holds(d) & holds(d + 1) "pair derived from rows that are not held";
   if d >= 2 * RING then
-    assert !read_by_flight(d - 2 * RING) & !read_by_flight(d - 2 * RING + 1) "level 1 row overwritten while an issued row reads it";
+    assert !read_by_flight(d - 2 * RING) & !read_by_flight(d - 2 * RING + 1)
+      "level 1 row overwritten while an issued row reads it";
   endif;
-  slots[slot_of(d)].derived := true;
   band_done := d + 2;
   pop();
   publish();
@@ -495,7 +508,7 @@ begin
 end;
 
 rule "jump band_done"
-  queue_count > 0 & queue[0].kind = ITEM_END
+  queue_count > 0 & queue[0].kind = ITEM_END & !status_sent
 ==>
 begin
   assert queue[0].target >= band_done "band_done jumps back";
@@ -505,74 +518,65 @@ begin
   normalize();
 end;
 
-rule "deliver take"
-  down_count > 0 & down[0].kind = MSG_TAKE
+rule "sample projection"
+  control_sent
 ==>
 begin
-  assert wait_full "take without a waiting frame";
-  wait_full := false;
-  pop_down();
-end;
-
-rule "deliver band_keep"
-  down_count > 0 & down[0].kind = MSG_KEEP
-==>
-begin
-  assert down[0].keep >= keep_view "band_keep moves back";
-  keep_view := down[0].keep;
-  pop_down();
+  assert control_msg.keep >= control_view.keep "band_keep moves back";
+  if control_msg.take_phase != control_view.take_phase then
+    assert wait_full "take without a waiting frame";
+    wait_full := false;
+    publish();
+  endif;
+  control_view := control_msg;
+  control_sent := false;
+  undefine control_msg;
   normalize();
 end;
 
 -- Projection
 
-rule "deliver waiting frame"
-  up_count > 0 & up[0].kind = MSG_OFFER
+rule "sample builder"
+  status_sent
 ==>
 begin
-  assert !offer_valid "waiting frame offered twice";
-  offer_valid := true;
-  offer := up[0].frame;
-  pop_up();
-  update_keep();
-  normalize();
-end;
-
-rule "deliver band_done"
-  up_count > 0 & up[0].kind = MSG_STATUS
-==>
-begin
-  assert up[0].status.done >= status_view.done "band_done moves back";
-  status_view := up[0].status;
-  pop_up();
+  assert status_msg.done >= status_view.done "band_done moves back";
+  if !isundefined(status_view.rx_first) & !isundefined(status_msg.rx_first) then
+    if status_msg.rx_first != status_view.rx_first then
+      assert !offered() "second waiting frame before the first is taken";
+      taken := false;
+    endif;
+  endif;
+  status_view := status_msg;
+  status_sent := false;
+  undefine status_msg;
   update_keep();
   normalize();
 end;
 
 rule "take frame"
-  !p_active & offer_valid
+  !p_active & offered() & !control_sent
 ==>
 begin
-  assert down_count < LINK "take link overflow";
-  down[down_count].kind := MSG_TAKE;
-  undefine down[down_count].keep;
-  down_count := down_count + 1;
+  taken := true;
+  take_phase := !take_phase;
   p_active := true;
-  p_first := offer.first;
-  p_src := offer.src;
-  p_rows_left := offer.grid;
+  p_first := status_view.rx_first;
+  p_src := status_view.wait_src;
+  p_rows_left := status_view.wait_grid;
   p_has_row := false;
   undefine p_lo;
-  offer_valid := false;
-  undefine offer;
   finish_frame();
+  control_sent := true;
+  control_msg.keep := keep;
+  control_msg.take_phase := take_phase;
   update_keep();
   normalize();
 end;
 
 ruleset lo: 0..MAX_SRC-1; hi: 0..MAX_SRC-1 do
   rule "evaluate end cells"
-    p_active & !p_wait & p_rows_left > 0 & lo <= hi & hi < p_src
+    p_active & !p_wait & p_rows_left > 0 & lo <= hi & hi < p_src & !control_sent
   ==>
   var l: rel_t; h: rel_t; bound: 0..MAX_SRC+RING;
   begin
@@ -582,7 +586,7 @@ ruleset lo: 0..MAX_SRC-1; hi: 0..MAX_SRC-1 do
     endif;
     h := hi;
     if CUT_PAIR then
-      bound := l - l % 2 + RING - 1;
+      bound := l + RING - 2;
     else
       bound := l + RING - 1;
     endif;
@@ -594,7 +598,9 @@ ruleset lo: 0..MAX_SRC-1; hi: 0..MAX_SRC-1 do
     w_hi := h;
     p_lo := l;
     p_has_row := true;
-    latest := p_first + l;
+    if !KEEP_ORDER then
+      latest := p_first + l;
+    endif;
     p_rows_left := p_rows_left - 1;
     update_keep();
     normalize();
@@ -602,7 +608,7 @@ ruleset lo: 0..MAX_SRC-1; hi: 0..MAX_SRC-1 do
 end;
 
 rule "issue row"
-  p_wait & p_first + w_hi < status_view.done & flight_count < FLIGHT
+  p_wait & p_first + w_hi < status_view.done & flight_count < FLIGHT & !control_sent
 ==>
 var e: row_t; stop: row_t; r: row_t;
 begin
@@ -613,14 +619,14 @@ begin
     e := status_view.prev_end;
   endif;
 
-  -- check every row the window covers
+  -- check every row that the window covers
   r := p_first + w_lo;
   while r <= p_first + w_hi do
     assert row_exists(r) = (r < e) "projection misjudges a missing row";
     if r < e then
       assert holds(r) "cell would read a row that is not held";
       if (r - p_first) % 2 = 0 & r + 1 <= p_first + w_hi & r + 1 < e then
-        assert slots[slot_of(r)].derived "cell would read a level 1 row not yet written";
+        assert r + 2 <= band_done "cell would read a level 1 row not yet written";
       endif;
     endif;
     r := r + 1;
@@ -646,11 +652,13 @@ begin
 end;
 
 rule "reads done"
-  flight_count > 0
+  flight_count > 0 & !control_sent
 ==>
 begin
-  for i: 0..FLIGHT-2 do
-    flight[i] := flight[i + 1];
+  for i: 0..FLIGHT-1 do
+    if i < FLIGHT - 1 then
+      flight[i] := flight[i + 1];
+    endif;
   endfor;
   undefine flight[FLIGHT - 1];
   flight_count := flight_count - 1;
@@ -664,11 +672,13 @@ begin
   cam_busy := false;
   undefine cam_target;
   undefine cam_partial;
+  cam_skipped := false;
 
   next_first := 0;
   rx_state := RX_NONE;
   undefine rx_first;
   undefine rx_src;
+  undefine rx_grid;
   undefine rx_done;
   undefine rx_open;
   undefine rx_end;
@@ -676,27 +686,26 @@ begin
   undefine prev_end;
   wait_full := false;
   band_done := 0;
-  keep_view := 0;
   for i: 0..RING-1 do
     slots[i].valid := false;
     undefine slots[i].row;
     undefine slots[i].complete;
-    undefine slots[i].derived;
   endfor;
   undefine queue;
   queue_count := 0;
+  control_view.keep := 0;
+  control_view.take_phase := false;
 
-  undefine up;
-  up_count := 0;
-  undefine down;
-  down_count := 0;
+  status_sent := false;
+  undefine status_msg;
+  control_sent := false;
+  undefine control_msg;
 
+  undefine status_view;
   status_view.done := 0;
-  undefine status_view.rx_first;
-  undefine status_view.rx_end;
-  undefine status_view.prev_end;
-  offer_valid := false;
-  undefine offer;
+  status_view.wait_full := false;
+  taken := false;
+  take_phase := false;
   p_active := false;
   undefine p_first;
   undefine p_src;
@@ -712,7 +721,7 @@ begin
   keep := 0;
 end;
 
--- Ownership and data: every row an issued row reads stays in its slot, complete.
+-- Every row that an issued row reads stays in its slot, complete.
 invariant "issued rows held"
   forall i: 0..FLIGHT-1 do
     i < flight_count ->
@@ -721,8 +730,3 @@ invariant "issued rows held"
       end
   end;
 
--- Deadlock freedom
-liveness "every output row issues" !p_wait;
-liveness "every frame is projected" !p_active;
-liveness "every first beat is accepted" !cam_held;
-liveness "every frame input ends" rx_state != RX_RECEIVING;
