@@ -13,6 +13,8 @@ all: place
 -include model/murphi/murphi.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include scripts/own.mk
+-include flow/backend.mk
 
 # Fast checks of every landing
 ci:

@@ -1,0 +1,191 @@
+#!/bin/bash
+# ipm power ratios
+set -euo pipefail
+
+root=${IPM_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
+cd "$root"
+work=build/own/power
+idle_limit=15
+burst_limit=40
+
+fail() {
+  echo "power-ratio: FAIL ($*)"
+  exit 1
+}
+
+# check the tools and views
+for tool in verilator yosys openroad make awk sha1sum; do
+  command -v "$tool" > /dev/null || fail "$tool is not installed"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+views=$PDK_ROOT/ihp-sg13g2/libs.ref
+export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
+sram_models="$views/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+  $views/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+for file in $sram_models "$PLATFORM_DIR/setRC.tcl" constraints/ipm_func.sdc tb/ipm_tb.sv; do
+  [ -r "$file" ] || fail "$file is missing"
+done
+mkdir -p "$work"
+
+# pick the netlist
+# A design named on the command line comes first, then the latest stage in build/ipm.
+design=${1:-}
+spef=${2:-}
+if [ -n "$design" ]; then
+  stage=given
+elif [ -e build/ipm/6_final.v ]; then
+  design=build/ipm/6_final.v
+  spef=build/ipm/6_final.spef
+  stage=final
+  [ -e "$spef" ] || fail "$design has no $spef beside it"
+elif [ -e build/ipm/3_place.odb ]; then
+  design=build/ipm/3_place.odb
+  stage=placed
+elif [ -e build/ipm/1_synth.v ]; then
+  design=build/ipm/1_synth.v
+  stage=synthesized
+else
+  fail "build/ipm holds no 6_final.v, 3_place.odb or 1_synth.v"
+fi
+[ -s "$design" ] || fail "$design is missing or empty"
+[ -z "$spef" ] || [ -s "$spef" ] || fail "$spef is missing or empty"
+echo "power-ratio: $stage netlist $design${spef:+ with $spef}"
+
+# write the netlist of a database
+netlist=$design
+if [ "${design##*.}" = odb ]; then
+  netlist=$work/netlist.v
+  printf 'read_db %s\nwrite_verilog %s\n' "$design" "$netlist" > "$work/write_netlist.tcl"
+  openroad -exit -no_init -no_splash -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+    || fail "$design does not read, see $work/write_netlist.log"
+fi
+
+# model the cells from Liberty
+# Internal nets of the models are kept out of the trace, so that the SAIF holds cell pins and nets.
+yosys -q -p "read_liberty -ignore_miss_func $views/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib;
+  write_verilog -noattr $work/cells_liberty.v" > "$work/cells.log" 2>&1 || fail "yosys cannot model the cells"
+awk '
+  /^module / { split("", ports) }
+  /^  (input|output|inout) / { name = $NF; sub(/;$/, "", name); ports[name] = 1 }
+  /^  (wire|reg) / {
+    name = $NF; sub(/;$/, "", name)
+    if (!(name in ports)) {
+      print "  /* verilator tracing_off */ " substr($0, 3) " /* verilator tracing_on */"
+      next
+    }
+  }
+  { print }
+' "$work/cells_liberty.v" > "$work/cells.v"
+
+# build the bench on the netlist
+# The testbench coroutines are compiled without optimization, because one of them is a single
+# function of over 100,000 lines that takes minutes at -O1 and runs only once.
+sources="$work/cells.v scripts/power/sg13g2_slgcp_1.v $sram_models $netlist tb/ipm_tb.sv scripts/power/bench_main.cpp"
+key=$( (cat $sources; verilator --version) | sha1sum | cut -d' ' -f1)
+obj=$work/obj
+if [ -x "$obj/bench" ] && [ "$(cat "$obj/key" 2> /dev/null)" = "$key" ]; then
+  echo "power-ratio: bench already built for this netlist"
+else
+  echo "power-ratio: verilating $netlist"
+  rm -rf "$obj"
+  start=$SECONDS
+  verilator --cc --exe --timing --trace-saif --trace-underscore --timescale 1ns/1ps -DFUNCTIONAL --verilate-jobs 4 \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+    --output-split 20000 --output-split-cfuncs 2000 --output-split-ctrace 2000 \
+    --Mdir "$obj" --top-module ipm_tb --prefix Vbench -o bench $sources > "$work/verilate.log" 2>&1 \
+    || { grep -m 10 "%Error" "$work/verilate.log"; fail "verilator stopped, see $work/verilate.log"; }
+  coroutines=$(cd "$obj" && grep -l "^VlCoroutine" Vbench___024root__*.cpp | sed 's/\.cpp$//')
+  list() { sed -n "/^$1 +=/,/^\$/p" "$obj/Vbench_classes.mk" | grep -v "+=" | tr -d '\\ ' | grep -v '^$' || true; }
+  fast=$(list VM_CLASSES_FAST | grep -vxF "$coroutines" | tr '\n' ' ')
+  slow="$(list VM_CLASSES_SLOW | tr '\n' ' ') $(echo $coroutines)"
+  echo "power-ratio: compiling with 4 jobs"
+  make -C "$obj" -f Vbench.mk -j 4 VM_CLASSES_FAST="$fast" VM_CLASSES_SLOW="$slow" \
+    OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1 bench > "$work/make.log" 2>&1 \
+    || { tail -5 "$work/make.log"; fail "the bench does not compile, see $work/make.log"; }
+  echo "$key" > "$obj/key"
+  echo "power-ratio: bench built in $((SECONDS - start)) s"
+fi
+
+# find the steady window of a run
+# The idle run marks its window with FIGURE lines. Other runs use the span from the end of their
+# first output frame to the end of their last, which leaves out the first frame's fill.
+window() {
+  awk '
+    /^\[0\] test .* clk period/ { period = $(NF - 1) }
+    /^FIGURE idle_start_ns / { idle_from = $3 }
+    /^FIGURE idle_end_ns / { idle_to = $3 }
+    /^\[[0-9]+\] output frame [0-9]+ of .* matches/ {
+      cycle = substr($1, 2, length($1) - 2)
+      if (frames++ == 0) first = cycle
+      last = cycle
+    }
+    END {
+      if (idle_to > idle_from) printf "%.0f %.0f\n", idle_from * 1000, idle_to * 1000
+      else if (frames >= 2 && period > 0) printf "%.0f %.0f\n", first * period * 1000, last * period * 1000
+    }
+  ' "$1"
+}
+
+passed() {
+  grep -q "^BENCH PASS$" "$1" && ! grep -q "BENCH FAIL" "$1"
+}
+
+# simulate each run twice, first to find its window and then to trace it
+runs="workload idle burst25"
+declare -A power
+for run in $runs; do
+  log=$work/$run.log
+  start=$SECONDS
+  "$obj/bench" +test=$run > "$log" 2>&1 || true
+  passed "$log" || { grep -m 3 "BENCH FAIL\|Error" "$log" || true; fail "+test=$run does not pass on the netlist, see $log"; }
+  read -r from to <<< "$(window "$log")" || true
+  [ -n "${to:-}" ] || fail "+test=$run gives no steady window, see $log"
+  echo "power-ratio: $run passes, window $((from / 1000000)) to $((to / 1000000)) us"
+
+  saif=$work/$run.saif
+  rm -f "$saif"
+  "$obj/bench" +test=$run +saif_file="$saif" +saif_from_ps="$from" +saif_to_ps="$to" > "$log.saif" 2>&1 || true
+  passed "$log.saif" || fail "+test=$run does not pass with tracing, see $log.saif"
+  cmp -s <(grep "^\[" "$log") <(grep "^\[" "$log.saif") || fail "+test=$run differs between its two passes"
+  read -r opened closed <<< "$(awk '/^SAIF window / { print $3, $4 }' "$log.saif")" || true
+  [ -n "${closed:-}" ] && [ -s "$saif" ] || fail "+test=$run wrote no SAIF"
+
+  # Verilator gives the end time as the duration, so the window length is put in its place.
+  sed -i "0,/^(DURATION /s/^(DURATION .*/(DURATION $((closed - opened)))/" "$saif"
+  echo "power-ratio: $run traced in $((SECONDS - start)) s"
+
+  # report standard-cell power
+  POWER_DESIGN=$design POWER_SPEF=$spef POWER_SDC=constraints/ipm_func.sdc POWER_SAIF=$saif \
+    openroad -exit -no_init -no_splash -threads 4 scripts/power/report.tcl > "$work/$run.power.log" 2>&1 || true
+  grep "^power-ratio:" "$work/$run.power.log" || true
+  read -r cells macro <<< "$(awk '/^POWER / { print $3, $5 }' "$work/$run.power.log")" || true
+  [ -n "${macro:-}" ] || fail "no power for $run, see $work/$run.power.log"
+  power[$run]=$cells
+  echo "power-ratio: $run standard cells $cells mW, SRAM macros $macro mW (not counted)"
+done
+
+# compare with full load
+verdict=PASS
+ratio() {
+  local name=$1 value=$2 limit=$3
+  local percent
+  percent=$(awk -v part="$value" -v full="${power[workload]}" 'BEGIN { printf "%.1f", 100 * part / full }')
+  if awk -v percent="$percent" -v limit="$limit" 'BEGIN { exit !(percent > limit) }'; then
+    echo "power-ratio: $name $percent% of full load, over the $limit% limit"
+    verdict=FAIL
+  else
+    echo "power-ratio: $name $percent% of full load, limit $limit%"
+  fi
+}
+awk -v full="${power[workload]}" 'BEGIN { exit !(full > 0) }' || fail "full-load power is not positive"
+echo "power-ratio: standard-cell power on the $stage netlist, typical corner"
+printf "power-ratio:   %-10s %10s\n" run mW
+for run in $runs; do
+  printf "power-ratio:   %-10s %10.4f\n" "$run" "${power[$run]}"
+done
+ratio idle "${power[idle]}" $idle_limit
+ratio burst25 "${power[burst25]}" $burst_limit
+if [ "$verdict" != PASS ]; then
+  fail "a ratio is over its limit"
+fi
+echo "power-ratio: PASS"
