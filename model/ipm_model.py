@@ -254,7 +254,7 @@ def windows(projection):
     """Window of level 0 frame rows per output row, after the raise and the cut."""
     low, high = end_cell_windows(projection)
     low = np.maximum.accumulate(low)
-    high = np.minimum(high, low + RING_ROWS - 1)
+    high = np.minimum(high, low + RING_ROWS - 2)
     return low, high
 
 

@@ -36,6 +36,11 @@ module ipm_bank_arbiter (
   output logic         replay
 );
 
+  logic [2:0]  level0_age;
+  logic [2:0]  derived_age;
+  logic        level0_forced;
+  logic        derived_forced;
+
   logic [7:0]  level0_take;
   logic [7:0]  derived_take;
   logic [7:0]  lost;
@@ -50,6 +55,12 @@ module ipm_bank_arbiter (
   logic        derived_read_sampled;
   logic [2:0]  derived_bank_sampled;
   logic [2:0]  derived_bank_captured;
+
+  // force a full or aged queue head
+  // A head that is not full, such as the last word of a row or the last read of a pair, would
+  // otherwise wait as long as the gather keeps its bank busy. After four cycles it is forced.
+  assign level0_forced = l0q_full || level0_age[2];
+  assign derived_forced = dq_full || derived_age[2];
 
   // choose each bank's owner for the next edge
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
@@ -73,15 +84,15 @@ module ipm_bank_arbiter (
     assign replay_takes = replay && replay_req[bank];
     assign gather_wants = !replay && gather_req[bank];
 
-    // let full queue heads beat the gather, level 0 first
-    assign level0_forces = level0_wants && l0q_full;
-    assign derived_forces = derived_wants && dq_full;
+    // let forced queue heads beat the gather, level 0 first
+    assign level0_forces = level0_wants && level0_forced;
+    assign derived_forces = derived_wants && derived_forced;
     assign gather_takes = gather_wants && !level0_forces && !derived_forces;
     assign lost[bank] = gather_wants && !gather_takes;
 
-    // give what is left to heads that are not full
-    assign level0_take[bank] = !replay_takes && level0_wants && (l0q_full || !gather_wants && !derived_forces);
-    assign derived_take[bank] = !replay_takes && derived_wants && (dq_full ? !level0_forces : !gather_wants && !level0_wants);
+    // give what is left to heads that are not forced
+    assign level0_take[bank] = !replay_takes && level0_wants && (level0_forced || !gather_wants && !derived_forces);
+    assign derived_take[bank] = !replay_takes && derived_wants && (derived_forced ? !level0_forces : !gather_wants && !level0_wants);
 
     // drive the SRAM controls
     assign bank_ren[bank] = replay_takes || gather_takes || derived_take[bank] && !dq_write;
@@ -127,6 +138,25 @@ module ipm_bank_arbiter (
       replay <= lost_any;
       derived_read_sampled <= dq_grant && !dq_write;
       dq_rvalid <= derived_read_sampled;
+    end
+  end
+
+  // count the cycles each head has waited, up to four
+  always_ff @(posedge clk or negedge core_clear_n) begin
+    if (!core_clear_n) begin
+      level0_age <= 3'd0;
+      derived_age <= 3'd0;
+    end else begin
+      if (!l0q_valid || l0q_grant) begin
+        level0_age <= 3'd0;
+      end else if (!level0_age[2]) begin
+        level0_age <= level0_age + 3'd1;
+      end
+      if (!dq_valid || dq_grant) begin
+        derived_age <= 3'd0;
+      end else if (!derived_age[2]) begin
+        derived_age <= derived_age + 3'd1;
+      end
     end
   end
 

@@ -53,13 +53,17 @@ module ipm_output (
     logic frame_end_cell;
 
     for (genvar place = 0; place < 4; place++) begin : g_place
+      logic       cell_enable;
       logic       cell_clk;
       logic [7:0] cell_value;
 
       // gate each cell place alone
+      // Form the enable on a net first, because Icarus rejects a genvar in this port expression.
+      assign cell_enable = pix_valid && write_beat == beat && cell_place == place;
+
       ipm_clock_gate u_cell_gate (
         .clk(clk),
-        .enable(pix_valid && write_beat == beat && cell_place == place),
+        .enable(cell_enable),
         .scan_en(scan_en),
         .gclk(cell_clk)
       );

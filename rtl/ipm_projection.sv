@@ -110,6 +110,7 @@ module ipm_projection #(
   assign issue_cell = in_rows & (phase == CELLS) & ~first_row & (~column_first | row_ready) & (~column_last | ~end_due | scale_ready);
   assign issue_valid = issue_left | issue_right | issue_cell;
   assign cell_advance = issue_cell & advance;
+
   // a row ends with its last cell, or at once after the first row's end cells
   assign row_finish = in_rows & (phase == CELLS) & ((first_row & scale_ready) | (cell_advance & column_last));
   assign frame_finish = row_finish & ~end_due;
@@ -210,11 +211,35 @@ module ipm_projection #(
     height <= frame_height;
   end
 
-  // X, Y and W at the start of the next row, from h2, h5 and h8
+  // X, Y and W at both ends of the next row. The left end steps when a row
+  // finishes and the right end in the cycle after, through the same adders.
   logic                   origin_clk;
+  logic                   right_clk;
+  logic                   right_write;
+  logic [1:0]             right_select;
+  logic [31:0]            right_value;
+  logic                   right_due;
   logic [31:0]            origin_x;
   logic [31:0]            origin_y;
   logic [31:0]            origin_w;
+  logic [31:0]            right_x;
+  logic [31:0]            right_y;
+  logic [31:0]            right_w;
+  logic [31:0]            stepped_x;
+  logic [31:0]            stepped_y;
+  logic [31:0]            stepped_w;
+
+  assign stepped_x = (right_due ? right_x : origin_x) + row_step_x;
+  assign stepped_y = (right_due ? right_y : origin_y) + row_step_y;
+  assign stepped_w = (right_due ? right_w : origin_w) + row_step_w;
+
+  always_ff @(posedge clk or negedge core_clear_n) begin
+    if (!core_clear_n) begin
+      right_due <= 1'b0;
+    end else begin
+      right_due <= row_finish;
+    end
+  end
 
   ipm_clock_gate u_origin_gate (
     .clk(clk),
@@ -229,24 +254,15 @@ module ipm_projection #(
       origin_y <= frame_h[191:160];
       origin_w <= frame_h[287:256];
     end else begin
-      origin_x <= origin_x + row_step_x;
-      origin_y <= origin_y + row_step_y;
-      origin_w <= origin_w + row_step_w;
+      origin_x <= stepped_x;
+      origin_y <= stepped_y;
+      origin_w <= stepped_w;
     end
   end
 
-  // X, Y and W at the right end of the next row, first written by the setup
-  logic                   right_clk;
-  logic                   right_write;
-  logic [1:0]             right_select;
-  logic [31:0]            right_value;
-  logic [31:0]            right_x;
-  logic [31:0]            right_y;
-  logic [31:0]            right_w;
-
   ipm_clock_gate u_right_gate (
     .clk(clk),
-    .enable(right_write | row_finish),
+    .enable(right_write | right_due),
     .scan_en(scan_en),
     .gclk(right_clk)
   );
@@ -259,9 +275,9 @@ module ipm_projection #(
         default: right_w <= right_value;
       endcase
     end else begin
-      right_x <= right_x + row_step_x;
-      right_y <= right_y + row_step_y;
-      right_w <= right_w + row_step_w;
+      right_x <= stepped_x;
+      right_y <= stepped_y;
+      right_w <= stepped_w;
     end
   end
 
@@ -290,8 +306,18 @@ module ipm_projection #(
     end
   end
 
-  // frame setup, and the scale of the row after next, started by each left
-  // end cell so that it is ready before the last cell of a four-cell row
+  // frame setup, and the scale of the row after next, started as each row
+  // begins so that it is ready before the last cell of a four-cell row
+  logic                   scale_step;
+
+  always_ff @(posedge clk or negedge core_clear_n) begin
+    if (!core_clear_n) begin
+      scale_step <= 1'b0;
+    end else begin
+      scale_step <= setup_finish | (row_finish & end_due & next_end_due);
+    end
+  end
+
   logic [R-1:0]           next_scale;
   logic [5:0]             next_scale_exponent;
   logic                   next_scale_zero;
@@ -303,7 +329,7 @@ module ipm_projection #(
     .core_clear_n(core_clear_n),
     .scan_en(scan_en),
     .start(setup_start),
-    .step(issue_left & advance),
+    .step(scale_step),
     .cell_step_x(cell_step_x),
     .cell_step_y(cell_step_y),
     .cell_step_w(cell_step_w),

@@ -48,6 +48,7 @@ module ipm_projection_scale #(
   logic                   operand_valid;
   logic                   product_valid;
   logic                   result_valid;
+  logic                   step_second;
   logic                   abs_valid;
   logic                   increment_valid;
   logic                   norm_valid;
@@ -72,6 +73,7 @@ module ipm_projection_scale #(
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
       result_valid <= 1'b0;
+      step_second <= 1'b0;
       abs_valid <= 1'b0;
       increment_valid <= 1'b0;
       norm_valid <= 1'b0;
@@ -87,13 +89,14 @@ module ipm_projection_scale #(
       operand_valid <= decode_valid;
       product_valid <= operand_valid;
       result_valid <= product_valid & product_last;
-      abs_valid <= setup_done | step;
+      step_second <= step;
+      abs_valid <= setup_done | step_second;
       increment_valid <= abs_valid;
       norm_valid <= increment_valid;
     end
   end
 
-  assign ready = ~(start | step | running | decode_valid | operand_valid | product_valid | result_valid | abs_valid | increment_valid | norm_valid);
+  assign ready = ~(start | step | step_second | running | decode_valid | operand_valid | product_valid | result_valid | abs_valid | increment_valid | norm_valid);
 
   // Program: each cofactor is two products interleaved byte by byte from the
   // top, acc = 256 acc + a d - b e, the second with the negated byte. The right
@@ -251,12 +254,20 @@ module ipm_projection_scale #(
     product_last <= operand_last;
   end
 
-  // accumulate
+  // Accumulate. A row step borrows the adder for Na + A1, then for Nb + B1
+  // in the next cycle, while the setup is idle.
   logic                   accumulator_clk;
   logic [63:0]            accumulator;
   logic [63:0]            accumulator_term;
+  logic [63:0]            merge_x;
+  logic [63:0]            merge_y;
   logic [63:0]            merge_sum;
   logic [63:0]            merge_carry;
+  logic [63:0]            merge_total;
+  logic [63:0]            a1;
+  logic [63:0]            b1;
+  logic [63:0]            numerator_a;
+  logic [63:0]            numerator_b;
 
   ipm_clock_gate u_accumulator_gate (
     .clk(clk),
@@ -266,7 +277,11 @@ module ipm_projection_scale #(
   );
 
   always_comb begin
-    if (product_clear) begin
+    if (step) begin
+      accumulator_term = numerator_a;
+    end else if (step_second) begin
+      accumulator_term = numerator_b;
+    end else if (product_clear) begin
       accumulator_term = '0;
     end else if (product_shift) begin
       accumulator_term = {accumulator[55:0], 8'b0};
@@ -275,11 +290,14 @@ module ipm_projection_scale #(
     end
   end
 
-  assign merge_sum = accumulator_term ^ product_sum ^ product_carry;
-  assign merge_carry = {(accumulator_term[62:0] & product_sum[62:0]) | (accumulator_term[62:0] & product_carry[62:0]) | (product_sum[62:0] & product_carry[62:0]), 1'b0};
+  assign merge_x = step ? a1 : step_second ? b1 : product_sum;
+  assign merge_y = (step | step_second) ? '0 : product_carry;
+  assign merge_sum = accumulator_term ^ merge_x ^ merge_y;
+  assign merge_carry = {(accumulator_term[62:0] & merge_x[62:0]) | (accumulator_term[62:0] & merge_y[62:0]) | (merge_x[62:0] & merge_y[62:0]), 1'b0};
+  assign merge_total = merge_sum + merge_carry;
 
   always_ff @(posedge accumulator_clk) begin
-    accumulator <= merge_sum + merge_carry;
+    accumulator <= merge_total;
     result_select <= product_result;
   end
 
@@ -288,13 +306,9 @@ module ipm_projection_scale #(
   logic                   numerator_clk;
   logic                   write_cofactor;
   logic                   write_numerator;
-  logic [63:0]            a1;
-  logic [63:0]            b1;
-  logic [63:0]            numerator_a;
-  logic [63:0]            numerator_b;
 
   assign write_cofactor = result_valid & ((result_select == A1) | (result_select == B1));
-  assign write_numerator = (result_valid & ((result_select == A0) | (result_select == B0))) | step;
+  assign write_numerator = (result_valid & ((result_select == A0) | (result_select == B0))) | step | step_second;
   assign right_write = result_valid & result_select[2];
   assign right_select = result_select[1:0];
   assign right_value = accumulator[31:0];
@@ -323,8 +337,9 @@ module ipm_projection_scale #(
 
   always_ff @(posedge numerator_clk) begin
     if (step) begin
-      numerator_a <= numerator_a + a1;
-      numerator_b <= numerator_b + b1;
+      numerator_a <= merge_total;
+    end else if (step_second) begin
+      numerator_b <= merge_total;
     end else if (result_select == A0) begin
       numerator_a <= accumulator;
     end else begin

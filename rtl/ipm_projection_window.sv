@@ -60,7 +60,10 @@ module ipm_projection_window (
 
   assign advance = ~hold;
 
-  // frame banks, written when a frame with cells is taken
+  // Frame banks, written when a frame with cells is taken. A bank is written
+  // again two frames later, when no cell of its frame is left here, because a
+  // frame's first cells wait for its first end cells, which follow every cell
+  // of the frames before.
   logic        bank_clk [2];
   logic [15:0] bank_first_row [2];
   logic [9:0]  bank_src_rows [2];
@@ -294,7 +297,7 @@ module ipm_projection_window (
     rows_bank <= levels_bank;
   end
 
-  // raise to the previous row, cut to the ring
+  // raise to the previous row, cut to the ring less one row
   logic        previous_clk;
   logic [9:0]  previous_low;
   logic [9:0]  window_low;
@@ -303,7 +306,7 @@ module ipm_projection_window (
   logic [15:0] window_keep;
 
   assign window_low = (!rows_first && rows_low < previous_low) ? previous_low : rows_low;
-  assign window_limit = window_low + 10'd31;
+  assign window_limit = window_low + 10'd30;
   assign window_high = (rows_high > window_limit) ? window_limit : rows_high;
   assign window_keep = bank_first_row[rows_bank] + {6'b0, window_low};
 

@@ -1,0 +1,60 @@
+# Testbench runs outside sign-off
+
+TB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TB_BUILD ?= $(TB_ROOT)/build/tb
+TB_PERIOD_NS ?= 8.6956
+TB_DESIGN := $(TB_ROOT)/design.json
+
+# Sources of design.json, with the kit's own Verilog for the cells and macros that the RTL instantiates
+TB_JSON = python3 -c 'import json, sys; design = json.load(open("$(TB_DESIGN)")); print(" ".join($(1)))'
+TB_RTL ?= $(addprefix $(TB_ROOT)/,$(shell $(call TB_JSON,design["files"])))
+TB_BENCH ?= $(addprefix $(TB_ROOT)/,$(shell $(call TB_JSON,design["bench"]["files"])))
+TB_TOP ?= $(shell $(call TB_JSON,[design["bench"]["top"]]))
+TB_MACROS = $(shell $(call TB_JSON,design["macros"] or []))
+TB_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TB_KIT_MODELS = $(if $(and $(strip $(TB_RTL)),$(shell grep -l '^ *sg13g2_' $(TB_RTL))), \
+    $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v) \
+  $(if $(TB_MACROS), \
+    $(foreach macro,$(TB_MACROS),$(TB_KIT)/sg13g2_sram/verilog/$(macro).v) \
+    $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+.PHONY: grid-cycles x-check tb-bench
+
+# Build the bench as sign-off does
+# FUNCTIONAL selects the behavioural model of the SRAM. The split output at -O1 keeps the C++ build to about
+# 20 s, where one file at the default optimization takes minutes.
+tb-bench:
+	@test -n "$(PDK_ROOT)" || { echo "tb: PDK_ROOT is not set"; exit 1; }
+	@test -n "$(strip $(TB_RTL))" -a -n "$(strip $(TB_BENCH))" -a -n "$(TB_TOP)" \
+	  || { echo "tb: no sources or bench top read from $(TB_DESIGN)"; exit 1; }
+	@for file in $(TB_RTL) $(TB_BENCH) $(TB_KIT_MODELS); do \
+	  test -r $$file || { echo "tb: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(TB_BUILD)
+	@echo "tb: building $(TB_TOP) with Verilator in $(TB_BUILD)"
+	@echo "tb: kit models $(strip $(TB_KIT_MODELS))"
+	@cd $(TB_ROOT) && verilator --binary --timing --timescale 1ns/1ps -j 4 \
+	  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module $(TB_TOP) --Mdir $(TB_BUILD)/obj -o bench \
+	  $(TB_KIT_MODELS) $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(TB_BUILD)/build.log; echo "tb: build failed, see $(TB_BUILD)/build.log"; exit 1; }
+	@echo "tb: built $(TB_BUILD)/obj/bench"
+
+# Run the 384x640 frame and keep its figure
+# The run passes only on a clean exit whose last line of its own is BENCH PASS, with no failure or error before it.
+grid-cycles: tb-bench
+	@echo "tb: running +test=grid at $(TB_PERIOD_NS) ns"
+	@cd $(TB_ROOT) && { $(TB_BUILD)/obj/bench +verilator+seed+1 +test=grid +period_ns=$(TB_PERIOD_NS) \
+	  > $(TB_BUILD)/grid.log 2>&1; echo $$? > $(TB_BUILD)/grid.rc; }; \
+	grep -E '^\[|^FIGURE|^BENCH|^%Error' $(TB_BUILD)/grid.log; \
+	if [ "$$(cat $(TB_BUILD)/grid.rc)" != 0 ] || grep -q 'BENCH FAIL\|^%Error' $(TB_BUILD)/grid.log \
+	    || [ "$$(grep -v '^- \|^$$' $(TB_BUILD)/grid.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "tb: grid-cycles FAIL (exit $$(cat $(TB_BUILD)/grid.rc)), see $(TB_BUILD)/grid.log"; exit 1; \
+	fi
+	@echo "tb: grid-cycles PASS"
+
+# Four-state check of the control outputs in Icarus
+x-check:
+	@echo "tb: running the four-state check"
+	@sh $(TB_ROOT)/tb/x_check.sh
