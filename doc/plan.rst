@@ -54,7 +54,29 @@ Units
        synchronizers
 
 The sizing parameter is ``RECIP_WIDTH`` (R below), the reciprocal width,
-accepted from 16 to 20 and planned at 18.
+accepted from 16 to 20 and planned at 18. The first synthesis gave these
+counts (cells without the mapper's buffers, from ``make synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - Cells
+     - Flops
+   * - 16
+     - 41,323
+     - 5,905
+   * - 18
+     - 43,164
+     - 5,970
+   * - 20
+     - 45,460
+     - 6,029
+
+Every width lies above the estimate of 31,000 cells, mainly because the six
+pipelined multipliers and the 64-bit setup of the projection take about
+29,000 cells against the 11,000 planned. R is therefore set to 16, the width
+nearest the estimate, and the test vectors are generated at that width.
 
 Clocks, resets and modes
 ------------------------

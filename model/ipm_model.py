@@ -2,7 +2,7 @@
 
 import numpy as np
 
-RECIP_WIDTH = 18
+RECIP_WIDTH = 16
 LINE_BEATS = 256
 LINE_PIXELS = 512
 RING_ROWS = 32

@@ -1,7 +1,7 @@
 // Inverse perspective mapper
 
 module ipm #(
-  parameter int RECIP_WIDTH = 18
+  parameter int RECIP_WIDTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -56,9 +56,9 @@ module ipm_bank_arbiter (
   logic [2:0]  derived_bank_sampled;
   logic [2:0]  derived_bank_captured;
 
-  // force a full or aged queue head
-  // A head that is not full, such as the last word of a row or the last read of a pair, would
-  // otherwise wait as long as the gather keeps its bank busy. After four cycles it is forced.
+  // force full or aged queue heads
+  // Force a head after four cycles of waiting, because the last word of a row or the last read
+  // of a pair never fills its queue, and the gather can keep its bank busy without end.
   assign level0_forced = l0q_full || level0_age[2];
   assign derived_forced = dq_full || derived_age[2];
 

@@ -241,7 +241,9 @@ module ipm_gather (
 
   // hold for a second cycle or for want of buffer room
   // The room test counts every cell in flight and the one taken at the next edge, against
-  // the space seen now, so it holds one edge early rather than late.
+  // the space seen now, so it holds one edge early rather than late. A cell leaves the count
+  // at the edge where it enters the buffer, because out_space is loaded with the free count
+  // after that edge and so already includes it.
   assign first_next = replay ? g0_first : take && cell_two;
   assign needed_space = {1'b0, in_flight} + (take ? 6'd2 : 6'd1);
   assign in_flight_next = in_flight + (take ? 5'd1 : 5'd0) - (filter_valid[2] ? 5'd1 : 5'd0);
@@ -333,7 +335,9 @@ module ipm_gather (
     .quad(shared_quad)
   );
 
-  // load the fine quad, held a cycle for a two-cycle cell
+  // load the fine quad and keep it for the coarse quad
+  // A replayed coarse access arrives two cycles after its fine quad, so this register loads on
+  // fine quads only and never in the gap.
   ipm_clock_gate u_fine_quad_gate (
     .clk(clk),
     .enable(captured_valid && !captured_cell.border && (!captured_two || captured_first)),

@@ -1,7 +1,7 @@
 // Projection unit
 
 module ipm_projection #(
-  parameter int RECIP_WIDTH = 18
+  parameter int RECIP_WIDTH = 16
 ) (
   input  logic         clk,
   input  logic         core_clear_n,

@@ -1,7 +1,7 @@
 // Projection arithmetic pipeline
 
 module ipm_projection_datapath #(
-  parameter int RECIP_WIDTH = 18,
+  parameter int RECIP_WIDTH = 16,
   parameter int TAG_WIDTH = 5
 ) (
   input  logic                   clk,

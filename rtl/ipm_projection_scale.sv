@@ -1,7 +1,7 @@
 // Frame setup and row scale
 
 module ipm_projection_scale #(
-  parameter int RECIP_WIDTH = 18
+  parameter int RECIP_WIDTH = 16
 ) (
   input  logic                   clk,
   input  logic                   core_clear_n,
