@@ -487,8 +487,8 @@ because each read's data is taken in the cycle after its capture.
 
 The gather loads a cell into G0 only when the output buffer has room for it
 and for every cell in flight behind it, so ``m_axis_bev_tready`` low never
-stalls the SRAM pipeline. A cell counts as in flight until the cycle after it
-enters the buffer, because the buffer's free count is registered. The projection pipeline is held while G0 is held.
+stalls the SRAM pipeline. A cell counts as in flight until the buffer's
+registered free count includes it. The projection pipeline is held while G0 is held.
 
 Filter
 ------

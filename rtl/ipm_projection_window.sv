@@ -95,7 +95,9 @@ module ipm_projection_window (
     assign bank_first_row[b] = first_row;
     assign bank_src_rows[b] = src_rows;
     assign bank_border[b] = border;
-    assign bank_last[b] = last;
+    for (genvar level = 0; level < 4; level++) begin : g_last
+      assign bank_last[b][level] = last[level];
+    end
   end
 
   // left end cell
