@@ -46,6 +46,10 @@ module ipm_pyramid_derive (
   logic        jump;
   logic        pair_done;
   logic [15:0] band_done_next;
+  logic        behind_after_pair;
+  logic        behind_after_jump;
+  logic        behind_after_hold;
+  logic        behind_next;
   logic        band_clk;
 
   // sequencer
@@ -117,6 +121,12 @@ module ipm_pyramid_derive (
       band_done_next = target_row;
   end
 
+  // Compare each candidate before the late select, so the grant from the arbiter reaches behind through one mux.
+  assign behind_after_pair = band_done + 16'd2 != next_first_row;
+  assign behind_after_jump = target_row != next_first_row;
+  assign behind_after_hold = band_done != next_first_row;
+  assign behind_next = pair_done ? behind_after_pair : (jump ? behind_after_jump : behind_after_hold);
+
   ipm_clock_gate u_band_gate (
     .clk(clk),
     .enable(pair_done || jump || commit || row_written || pair_go),
@@ -132,7 +142,7 @@ module ipm_pyramid_derive (
     end else begin
       band_done <= band_done_next;
       if (commit)
-        behind <= band_done_next != next_first_row;
+        behind <= behind_next;
       else if (jump)
         behind <= 1'b0;
       rows_pending <= rows_pending + (row_written ? 6'd1 : 6'd0) - (pair_go ? 6'd2 : 6'd0) - (single_go ? 6'd1 : 6'd0);
