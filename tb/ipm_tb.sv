@@ -1917,7 +1917,7 @@ module ipm_tb;
 
   task automatic test_grid();
     longint unsigned figure;
-    watchdog_cycles = 2 * GRID_CYCLE_LIMIT;
+    watchdog_cycles = 1500000;
     reset_block(10);
     run_case("grid_384x640", 0);
     if (frames_finished != 1)

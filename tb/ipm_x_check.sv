@@ -6,7 +6,7 @@ module ipm_x_check;
 
   localparam real PERIOD_NS = 8.6956;
   localparam int RESET_CYCLES = 10;
-  localparam int CHECK_FROM = 8;
+  localparam int MINIMUM_RESET = 8;
   localparam int SRC_ROWS = 16;
   localparam int WIDTH = 8;
   localparam int HEIGHT = 4;
@@ -14,8 +14,8 @@ module ipm_x_check;
 
   logic clk = 1'b0;
   logic axil_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axil_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic axil_rst_n = 1'b1;
   logic [15:0] s_axis_pix_tdata = '0;
   logic s_axis_pix_tvalid = 1'b0;
   logic s_axis_pix_tlast = 1'b0;
@@ -106,6 +106,7 @@ module ipm_x_check;
 
   // Check every control output at every clk edge from the end of the minimum reset on
   integer unknowns = 0;
+  integer check_from = 32'h7fff_ffff;
 
   task automatic check_known(input string name, input logic value);
     if (value !== 1'b0 && value !== 1'b1) begin
@@ -116,7 +117,7 @@ module ipm_x_check;
   endtask
 
   always @(negedge clk) begin
-    if (cycle >= CHECK_FROM) begin
+    if (cycle >= check_from) begin
       #(PERIOD_NS / 4.0);
       check_known("s_axis_pix_tready", s_axis_pix_tready);
       check_known("m_axis_bev_tvalid", m_axis_bev_tvalid);
@@ -205,11 +206,20 @@ module ipm_x_check;
     end
   endtask
 
-  // Output beats, taken in two of every three cycles
   integer beats_out = 0;
 
+  // Stop a run that hangs
+  always @(posedge clk)
+    if (cycle > 2 * LIMIT) begin
+      $display("X_CHECK FAIL: no result after %0d cycles (%0d output beats, %0d unknown control output samples)",
+               cycle, beats_out, unknowns);
+      $fatal(1);
+    end
+
+  // Output beats, taken in two of every three cycles
+
   always @(negedge clk) begin
-    m_axis_bev_tready = rst_n && (cycle % 3 != 0);
+    m_axis_bev_tready = cycle >= check_from && rst_n && (cycle % 3 != 0);
     #(PERIOD_NS / 4.0);
     if (m_axis_bev_tvalid === 1'b1 && m_axis_bev_tready)
       beats_out = beats_out + 1;
@@ -237,7 +247,12 @@ module ipm_x_check;
   initial begin : run
     logic [31:0] status;
 
-    // Hold both resets past their minimum length
+    // Fill the synchronizers with ones, then hold both resets past their minimum length
+    repeat (6)
+      @(negedge clk);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    check_from = cycle + MINIMUM_RESET;
     repeat (RESET_CYCLES)
       @(negedge clk);
     rst_n = 1'b1;

@@ -6,7 +6,7 @@ TB_PERIOD_NS ?= 8.6956
 TB_DESIGN := $(TB_ROOT)/design.json
 
 # Sources of design.json, with the kit's own Verilog for the cells and macros that the RTL instantiates
-TB_JSON = python3 -c 'import json, sys; design = json.load(open("$(TB_DESIGN)")); print(" ".join($(1)))'
+TB_JSON = python3 -c 'import json; design = json.load(open("$(TB_DESIGN)")); print(" ".join($(1)))'
 TB_RTL ?= $(addprefix $(TB_ROOT)/,$(shell $(call TB_JSON,design["files"])))
 TB_BENCH ?= $(addprefix $(TB_ROOT)/,$(shell $(call TB_JSON,design["bench"]["files"])))
 TB_TOP ?= $(shell $(call TB_JSON,[design["bench"]["top"]]))
@@ -21,8 +21,9 @@ TB_KIT_MODELS = $(if $(and $(strip $(TB_RTL)),$(shell grep -l '^ *sg13g2_' $(TB_
 .PHONY: grid-cycles x-check tb-bench
 
 # Build the bench as sign-off does
-# FUNCTIONAL selects the behavioural model of the SRAM. The split output at -O1 keeps the C++ build to about
-# 20 s, where one file at the default optimization takes minutes.
+# FUNCTIONAL selects the behavioural model of the SRAM. Verilator puts the bench's own processes in one very long
+# function of the first root file, which takes minutes at -O1, so that file alone is compiled without optimization,
+# as sign-off does.
 tb-bench:
 	@test -n "$(PDK_ROOT)" || { echo "tb: PDK_ROOT is not set"; exit 1; }
 	@test -n "$(strip $(TB_RTL))" -a -n "$(strip $(TB_BENCH))" -a -n "$(TB_TOP)" \
@@ -31,11 +32,14 @@ tb-bench:
 	  test -r $$file || { echo "tb: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(TB_BUILD)
+	@printf 'V%s___024root__0.o: private CXXFLAGS += -O0\nV%s___024root__0.o: private VK_PCH_I_FAST =\n' \
+	  $(TB_TOP) $(TB_TOP) > $(TB_BUILD)/bench_flags.mk
 	@echo "tb: building $(TB_TOP) with Verilator in $(TB_BUILD)"
 	@echo "tb: kit models $(strip $(TB_KIT_MODELS))"
 	@cd $(TB_ROOT) && verilator --binary --timing --timescale 1ns/1ps -j 4 \
 	  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
-	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --output-groups 4 --output-split-cfuncs 1000 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -MAKEFLAGS --file=$(TB_BUILD)/bench_flags.mk \
 	  --top-module $(TB_TOP) --Mdir $(TB_BUILD)/obj -o bench \
 	  $(TB_KIT_MODELS) $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(TB_BUILD)/build.log; echo "tb: build failed, see $(TB_BUILD)/build.log"; exit 1; }
