@@ -17,3 +17,36 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - Overflow
      - DRC
      - Area
+   * - ``place-r18``
+     - working tree after 30ce4ae
+     - detailed placement
+     - +0.500
+     - 0
+     - -0.50 (ideal clocks)
+     - 0 (early route)
+     - not run
+     - 714,656
+   * - ``place-r16-a``
+     - bf6b3b8
+     - detailed placement
+     - -0.174
+     - -0.174
+     - -0.55 (ideal clocks)
+     - 0 (early route)
+     - not run
+     - 692,411
+   * - ``place-r16-b``
+     - bcaa2d2
+     - detailed placement
+     - -0.117
+     - -0.117
+     - -0.44 (ideal clocks)
+     - 0 (early route)
+     - not run
+     - 689,194
+
+Area is the standard-cell area after scan replacement, before placement
+buffers. The records of the runs that decided something are:
+
+* ``trial-placement.rst``: the first placements of the full design, the
+  choice of ``RECIP_WIDTH`` and the fix of the one failing path.
