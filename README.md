@@ -8,25 +8,30 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: not signed off.** The design is at the trial-netlist stage: see the
-table below and `signoff/pending`.
+**Status: not signed off.** The full design is synthesized and placed on
+its L floorplan, and every testbench run passes on the RTL. Clock tree,
+routing, GDS and the whole sign-off run are still open; `signoff/pending`
+lists the checks that are known to miss.
+
+![Placed layout](runs/ipm_placed.png)
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | not yet measured | |
-| Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | not yet measured | |
-| 384x640 grid | at most 520,000 cycles | not yet measured | |
-| Idle standard-cell power | at most 15% of full load | not yet measured | |
-| 25% bursts | at most 40% of full load | not yet measured | |
-| Flops behind clock gates | at least 90% | not yet measured | |
+| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | placed WNS -0.117 ns with ideal clocks (the bar before the clock tree is -0.43 ns); not yet routed | `place-r16-b`, bcaa2d2 |
+| Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | bench `test=workload`, dfeb123 |
+| 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles`, dfeb123 |
+| Idle standard-cell power | at most 15% of full load | 8.5% (estimate: placed netlist at `RECIP_WIDTH` 18 without a clock tree, estimated parasitics) | `make power-ratio` on `place-r18` |
+| 25% bursts | at most 40% of full load | 33.5% (same estimate) | `make power-ratio` on `place-r18` |
+| Flops behind clock gates | at least 90% | 96.7% (5,713 of 5,910) | `make gated-flops` on the synthesis of `place-r16-b` |
 | Static IR drop | at most 3% per rail | not yet measured | |
-| Starting utilization | 52% | not yet measured | |
+| Starting utilization | 52% | 52.08% of the L core | `place-r16-b`, bcaa2d2 |
+| Planned size | about 31,000 cells | 40,868 cells without buffers (`RECIP_WIDTH` 16) | `place-r16-b`, bcaa2d2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 80% of 30 (listed in `signoff/pending`), control met | `signoff --only mutants`, b683072 |
 
-## Layout
-
-(The placed layout picture is added with the first placed run.)
+The run names are those of `runs/README.rst`. A figure marked as an estimate
+rests on a netlist before the clock tree or on estimated parasitics.
 
 ## Using the repository
 
