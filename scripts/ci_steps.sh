@@ -32,7 +32,7 @@ step() {
 step lock signoff lock
 step vectors make --no-print-directory vectors-check
 step model python3 model/test_model.py
-step bench signoff run signoff/ipm.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+step bench signoff run signoff/ipm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 step x-check make --no-print-directory x-check
 step grid-cycles make --no-print-directory grid-cycles
 step place make --no-print-directory place

@@ -28,6 +28,7 @@ lists the checks that are known to miss.
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Starting utilization | 52% | 52.08% of the L core | `place-r16-b`, bcaa2d2 |
 | Planned size | about 31,000 cells | 40,868 cells without buffers (`RECIP_WIDTH` 16) | `place-r16-b`, bcaa2d2 |
+| Line and branch coverage | at least 90% each | 99.2% of lines, 98.2% of branches | `signoff --only coverage`, RTL of bcaa2d2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 80% of 30 (listed in `signoff/pending`), control met | `signoff --only mutants`, b683072 |
 
 The run names are those of `runs/README.rst`. A figure marked as an estimate
@@ -43,7 +44,7 @@ sign-off and judges what the flow builds.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench and mutants through `signoff`, the vectors check, the model's self-tests, the four-state check, the 384x640 cycle count, the flow through placement, the floorplan checks and `signoff --early` |
+| `make ci` | the test command: lock, bench, coverage and mutants through `signoff`, the vectors check, the model's self-tests, the four-state check, the 384x640 cycle count, the flow through placement, the floorplan checks and `signoff --early` |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the band ring and the gather (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
