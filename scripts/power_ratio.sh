@@ -90,7 +90,7 @@ else
   rm -rf "$obj"
   start=$SECONDS
   verilator --cc --exe --timing --trace-saif --trace-underscore --timescale 1ns/1ps -DFUNCTIONAL --verilate-jobs 4 \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -fno-localize \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
     --output-split 20000 --output-split-cfuncs 2000 --output-split-ctrace 2000 \
     --Mdir "$obj" --top-module ipm_tb --prefix Vbench -o bench $sources > "$work/verilate.log" 2>&1 \
     || { grep -m 10 "%Error" "$work/verilate.log"; fail "verilator stopped, see $work/verilate.log"; }
