@@ -714,7 +714,92 @@ same crops, a window of at most 12 rows, and the cycles below against 520,000.
 Floorplan
 ---------
 
-(Filled in from the first synthesis.)
+The die is the L's bounding rectangle at 1.5:1, with the northeast notch
+(40% of the width by half the height) left to the signal processor. The
+notch holds no row, cell, grid or wire of the block. Core margins are 10.08
+um in x and 11.34 um in y, whole sites and rows, so the L-shaped core is
+
+.. code-block:: text
+
+   A = (W - 2 mx)(H - 2 my) - 0.2 W H,   W = 1.5 H
+
+The floorplan stage solves this for H so that the cells after scan
+replacement (63.5 um2 a flop against 49.0 um2) and the macros fill 52% of A,
+and rounds H to whole row pairs and W to 2.4 um. At ``RECIP_WIDTH`` = 16 this
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after scan replacement
+     - 689,194 um2 (40,868 cells)
+   * - Macros
+     - 1,200,819 um2 (eight SRAMs)
+   * - Die
+     - 2642.40 by 1761.48 um
+   * - Notch
+     - 1056.96 by 880.74 um
+   * - L core
+     - 3,628,644 um2, utilization 52.08%
+
+The level 0 strip lies along the west edge at the north end of the vertical
+arm: two facing pairs, R0 above MX, so that each pair's pins face a 100 um
+channel that opens east toward the gather. The shared strip lies along the
+south edge at the east end of the horizontal arm, in two columns of facing
+pairs. The west column's channel opens west, and the east column's opens into
+a 120 um gap between the columns, toward the inner corner. A channel mouth
+carries about 216 nets. Soft blockages keep logic out of the mouths, and an
+early global route with the macros, the pins and one stand-in sink per SRAM
+net at the inner corner is run before logic is placed. The read capture
+registers are placed in the channel under their SRAM's output pins.
+
+Pins are placed by interface: BEV output on the west edge, AXI4-Lite, scan
+and test ports, ``axil_clk`` and ``axil_rst_n`` on the south edge, the pixel
+input on the notch edges, and ``clk`` and ``rst_n`` beside the notch's inner
+corner, so the clock tree starts near the middle of the L.
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are the block's supply pins. A macro grid crosses each SRAM's
+Metal4 supply pins with Metal5. Signals route on Metal2 to Metal5, and
+TopMetal2 is left to the chip.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read
+     - Clock-to-data is 6.42 to 6.60 ns at the slow corner, about 6.9 ns
+       with the 5% derate. After 0.26 ns of uncertainty and the capture
+       setup about 1.4 ns is left for wire and skew, so the capture flop sits
+       under its pin and the SRAM clock must not arrive after the capture
+       clock.
+   * - Read bus to the gather
+     - A full cycle from the capture register, up to about 2.1 mm of wire
+       from the level 0 strip
+   * - SRAM inputs
+     - Setup is easy, but hold is 0.3 to 1.4 ns at the slow corner, so
+       addresses and write data leave registers set back from the pins and
+       hold repair adds delay in the channel
+   * - Pixel inputs
+     - 4.9 ns inside after 3.5 ns outside, so the first register takes the
+       beat and ``tready`` comes from a flop
+   * - BEV outputs
+     - 4.1 ns inside after 4.3 ns outside, so every output comes from a flop
+       beside the west edge
+   * - AXI4-Lite
+     - About 9 ns inside after 7.8 ns outside on 17.39 ns
+   * - Scan
+     - About 0.18 ns more on every slow-corner path
+
+Placed timing at the slow corner with scan flops, clock gates, OCV and
+uncertainty must be within 5% of the period (-0.43 ns) before the flow goes
+on to the clock tree.
 
 Protocol models
 ---------------
@@ -731,4 +816,39 @@ the four-cycle aging of builder queue heads.
 Verification
 ------------
 
-(Filled in with the testbench runs.)
+The reference model (``model/ipm_model.py``) follows this document bit for
+bit and writes the test vectors of every case into ``tests/cases``. The
+self-checking testbench (``tb/ipm_tb.sv``) was written from this document and
+the interface document, not from the RTL. It compares every output beat and
+the final ``STATUS`` with the model. ``tb/README.rst`` lists its runs. The
+runs that verification relies on for the targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run
+     - Limit
+   * - Sustained 96x160 frame
+     - ``+test=workload`` prints ``FIGURE frame_cycles``
+     - 33,000 cycles
+   * - 384x640 grid
+     - ``+test=grid`` (``make grid-cycles``) prints ``FIGURE grid_cycles``
+     - 520,000 cycles
+   * - Idle and burst power
+     - ``make power-ratio`` on the workload, ``+test=idle`` and
+       ``+test=burst25``
+     - 15% and 40% of full load
+   * - Flops behind clock gates
+     - ``make gated-flops``
+     - 90%
+   * - No unknown control output after reset
+     - ``make x-check`` (Icarus, four-state)
+     - none
+   * - Every scan chain shifts
+     - ``make scan-flush`` on the stitched netlist
+     - all eight chains
+
+The ``signoff`` command runs the bench on the RTL and the netlists, with
+coverage (90% of lines and branches) and mutants, and every other sign-off
+check. ``make ci`` runs the fast part of it on every landing.
