@@ -68,7 +68,8 @@
       "+test=resets +seed=2",
       "+test=malformed",
       "+test=directed",
-      "+test=commit_phase"
+      "+test=commit_phase",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

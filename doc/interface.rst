@@ -275,7 +275,10 @@ addresses. An address whose two low bits are not 0 is unmapped.
      - Sticky. A cell needed a source row outside its output row's window
        and was given the border value (see The band ring in :doc:`plan`)
    * - ``FRAME_COUNT``
-     - Output frames whose last beat has been accepted, modulo 2^16
+     - Output frames whose last beat has been accepted, modulo 2^16. A frame
+       is counted on the second ``clk`` edge after the edge that accepts its
+       last beat, because the event passes one register on its way to the
+       count
 
 ``CTRL.CLEAR`` clears the three sticky flags. It does not change
 ``FRAME_COUNT``. Only a core reset clears the count.
@@ -419,8 +422,8 @@ Other meetings:
   clearing edge: the event is kept, so the flag reads 1 afterwards. An event
   one ``clk`` cycle earlier is cleared.
 * A ``STATUS`` read returns the flags and count as they stood just before
-  edge r + 1. An event in the ``clk`` cycle that ends on that edge shows in
-  the next read.
+  edge r + 1. A flag or count that changes on that edge shows in the next
+  read.
 
 Resets
 ------

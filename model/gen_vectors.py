@@ -286,6 +286,116 @@ def third_frame_case():
     return case, ipm_model.FRAME_ERROR
 
 
+class Draws:
+    """Splitmix64 draws, so that the random cases repeat on every Python and NumPy."""
+
+    MASK = (1 << 64) - 1
+
+    def __init__(self, seed):
+        self.state = seed & self.MASK
+
+    def word(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & self.MASK
+        value = self.state
+        value = ((value ^ (value >> 30)) * 0xBF58476D1CE4E5B9) & self.MASK
+        value = ((value ^ (value >> 27)) * 0x94D049BB133111EB) & self.MASK
+        return value ^ (value >> 31)
+
+    def uniform(self, low, high):
+        return low + (high - low) * (self.word() >> 11) / float(1 << 53)
+
+    def integer(self, low, high):
+        return low + self.word() % (high - low + 1)
+
+    def pick(self, items):
+        return items[self.word() % len(items)]
+
+
+def corner_matrix(width, height, w_steps, x_corners, y_corners):
+    """Matrix with W stepping by whole units that maps cells (0, 0), (width - 1, 0) and (0, height - 1) to the given source points."""
+    w_per_u, w_per_v, w_origin = w_steps
+    w = [w_origin, w_origin + w_per_u * (width - 1), w_origin + w_per_v * (height - 1)]
+
+    def numerator(points):
+        values = [point * weight for point, weight in zip(points, w)]
+        per_u = (values[1] - values[0]) / max(width - 1, 1)
+        per_v = (values[2] - values[0]) / max(height - 1, 1)
+        return [int(round(per_u)), int(round(per_v)), int(round(values[0]))]
+
+    return numerator(x_corners) + numerator(y_corners) + [w_per_u, w_per_v, w_origin]
+
+
+def random_w(draws, kind):
+    """W steps (per u, per v, origin) of one magnitude class."""
+    if kind == "tiny":
+        return draws.integer(0, 2), draws.integer(0, 3), draws.integer(1, 9)
+    if kind == "small":
+        return draws.integer(-2, 6), draws.integer(-3, 10), draws.integer(10, 120)
+    if kind == "edge":
+        # cross a power of two inside the first row, where the leading one and the seed index move
+        power = 1 << draws.integer(3, 21)
+        if draws.integer(0, 1):
+            return draws.integer(1, 2), draws.integer(-1, 2), power - draws.integer(0, 3)
+        return -draws.integer(1, 2), draws.integer(-1, 2), power + draws.integer(0, 3)
+
+    # large W, as in the camera frames
+    origin = int((1 << draws.integer(14, 21)) * draws.uniform(1.0, 1.9))
+    return int(round(origin * draws.uniform(-0.04, 0.04))), int(round(origin * draws.uniform(-0.08, 0.08))), origin
+
+
+def random_point(draws, low, high, edges):
+    if draws.integer(0, 3) == 0:
+        return draws.pick(edges)
+    return draws.uniform(low, high)
+
+
+def random_frame(draws, index):
+    """One frame of random size, crop and matrix, drawn until the model finds it usable."""
+    while True:
+        width = draws.pick((4, 8, 12, 16, 20, 24, 32))
+        height = draws.integer(1, 6)
+        src_rows = draws.pick((16, 19, 24, 27, 32))
+        kind = ("tiny", "small", "edge", "large")[index % 4]
+        w_steps = random_w(draws, kind)
+
+        # pick the corners, with edge cells of the source region among them
+        x_edges = (-0.02, 0.0, 0.02, 510.98, 511.0, 511.98, 512.0)
+        x_origin = random_point(draws, -4.0, 516.0, x_edges)
+        x_step = draws.pick((0.4, 1.0, 2.5, 6.0, 20.0)) * draws.uniform(0.7, 1.4) * draws.pick((-1.0, 1.0))
+        x_right = x_origin + x_step * (width - 1)
+        x_down = x_origin + draws.uniform(-40.0, 40.0)
+        y_edges = (-0.02, 0.0, 0.02, src_rows - 1.02, src_rows - 1.0, src_rows - 0.02, float(src_rows))
+        y_origin = random_point(draws, -1.0, 0.6 * src_rows, y_edges)
+        y_right = y_origin + draws.uniform(-3.0, 3.0)
+        y_down = random_point(draws, y_origin, src_rows + 1.0, y_edges)
+        h = corner_matrix(width, height, w_steps, (x_origin, x_right, x_down), (y_origin, y_right, y_down))
+
+        # keep X, Y and W inside 32 bits over the grid
+        u = np.arange(width, dtype=np.int64)[None, :]
+        v = np.arange(height, dtype=np.int64)[:, None]
+        numerators = [h[3 * row] * u + h[3 * row + 1] * v + h[3 * row + 2] for row in range(3)]
+        if any(np.abs(value).max() >= 1 << 31 for value in numerators):
+            continue
+        frame = parameters(h, width, height, src_rows, (0x30 + 7 * index) & 0xFF)
+        result = ipm_model.resample(frame, list(noise_image(src_rows, 100 + index)))
+        if result.flags or result.projection.inside.mean() < 0.5:
+            continue
+        return frame
+
+
+RANDOM_FRAMES = 20
+
+
+def random_case():
+    case = Case("random_matrices", f"{RANDOM_FRAMES} frames of random size, crop and matrix (roll, yaw, pitch, mirrored axes), with W from 1 to 2^22, W crossing powers of two, and source points on the edges of the region.")
+    draws = Draws(0x1F2E3D4C)
+    for index in range(RANDOM_FRAMES):
+        frame = random_frame(draws, index)
+        case.load(frame)
+        case.frame(noise_image(frame["src_rows"], 100 + index))
+    return case, 0
+
+
 def grid_case():
     case = Case("grid_384x640", "One 384x640 frame at +3 degrees from reset, over the same road as the workload (the cycle count of the large grid, run outside the bench).")
     camera, start, frame = geometry.frame_parameters(3.0, grid=geometry.LARGE_GRID)
@@ -309,6 +419,7 @@ def cases():
     yield roll_case()
     yield src_rows_116_case()
     yield third_frame_case()
+    yield random_case()
     yield grid_case(), 0
 
 
@@ -333,6 +444,22 @@ def check(case, results):
             level_ends = rows[:, 0] == rows[:, -1]
             differing += (level_ends[:, None] & (rows[:, 1:-1] != rows[:, :1])).any(axis=1).sum()
         require(differing > 0, case, "no row whose end cells share a row that an inner cell misses")
+    if name == "random_matrices":
+        frames = [result.projection.parameters for result in results]
+        small = 0
+        crossing = 0
+        for frame in frames:
+            h = frame["h"]
+            corners = [h[6] * u + h[7] * v + h[8] for u in (0, frame["width"] - 1) for v in (0, frame["height"] - 1)]
+            small += max(corners) < 64
+            ends = (h[8], h[6] * (frame["width"] - 1) + h[8])
+            crossing += min(ends) > 0 and min(ends).bit_length() != max(ends).bit_length()
+        require(small > 0, case, "no frame keeps W below 64, where the low product bits reach x and y")
+        require(crossing > 0, case, "no first row on which W crosses a power of two")
+        require(any(all(frame["h"]) for frame in frames), case, "no frame has nine nonzero coefficients")
+        for level in range(3):
+            require(any((result.projection.inside & (result.projection.lod >> 4 == level)).any() for result in results),
+                    case, f"no cell at fine level {level}")
     if name == "src_rows_116":
         clamped = 0
         for result in results:

@@ -83,7 +83,7 @@ module ipm_tb;
   logic s_axil_rvalid;
   logic s_axil_rready = 1'b0;
 
-  // Scan held off
+  // Scan held off, test_mode raised only by the test_mode run
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [7:0] scan_in = '0;
@@ -347,6 +347,7 @@ module ipm_tb;
   int beats_offered = 0;
   int beats_accepted = 0;
   int hold_frame = -1;
+  bit serial_frames = 1'b0;
   bit inject_pending = 1'b0;
   bit inject_active = 1'b0;
   logic [17:0] inject_beat = '0;
@@ -368,7 +369,8 @@ module ipm_tb;
   // A frame's first beat waits for its writes, other beats for the first frame's
   function automatic bit source_may_offer();
     if (input_beats[source_index][17])
-      return frames_programmed > frames_offered && hold_frame != frames_offered;
+      return frames_programmed > frames_offered && hold_frame != frames_offered
+             && (!serial_frames || frames_finished >= frames_offered);
     return frames_programmed > 0;
   endfunction
 
@@ -621,15 +623,24 @@ module ipm_tb;
   // The AXI4-Lite side sees the core step reset one axil_clk edge later
   always @(posedge axil_clk) begin
     axil_step_model <= {axil_step_model[0], axil_rst_n};
-    core_seen_model <= core_step_model[1];
+    core_seen_model <= !core_step_reset();
   end
 
+  // test_mode bypasses both synchronizers, so that each pin acts directly
   function automatic bit core_in_reset();
-    return !core_clear_model[1];
+    return test_mode ? !rst_n : !core_clear_model[1];
+  endfunction
+
+  function automatic bit core_step_reset();
+    return test_mode ? !rst_n : !core_step_model[1];
+  endfunction
+
+  function automatic bit axil_step_reset();
+    return test_mode ? !axil_rst_n : !axil_step_model[1];
   endfunction
 
   function automatic bit axil_side_ready();
-    return axil_step_model[1] && core_seen_model;
+    return !axil_step_reset() && core_seen_model;
   endfunction
 
   // No port may take a transfer while the logic behind it is in reset
@@ -647,7 +658,7 @@ module ipm_tb;
       if (!axil_side_ready() && (s_axil_awready || s_axil_wready || s_axil_arready))
         fail($sformatf("an AXI4-Lite ready is high during a step reset (awready %0d wready %0d arready %0d)",
                        s_axil_awready, s_axil_wready, s_axil_arready));
-      if (!axil_step_model[1] && (s_axil_bvalid || s_axil_rvalid))
+      if (axil_step_reset() && (s_axil_bvalid || s_axil_rvalid))
         fail("an AXI4-Lite response is valid during the AXI4-Lite step reset");
     end
   end
@@ -1110,6 +1121,97 @@ module ipm_tb;
     join
     if (source_held_at_end)
       fail($sformatf("%s: input beat %0d was never accepted", case_name, source_index));
+  endtask
+
+  // STATUS samples taken while a case runs, each with its sampling edge r + 1 in clk edges
+  localparam int SAMPLE_DEPTH = 1 << 16;
+  longint unsigned sample_edge [SAMPLE_DEPTH];
+  logic [31:0] sample_status [SAMPLE_DEPTH];
+  int samples = 0;
+  bit polling = 1'b0;
+
+  task automatic poll_status();
+    logic [31:0] data;
+    bit done;
+    samples = 0;
+    while (polling) begin
+      axil_read(ADDR_STATUS, data, done);
+      if (done && samples < SAMPLE_DEPTH) begin
+        sample_edge[samples] = read_edge + 2;
+        sample_status[samples] = data;
+        samples++;
+      end
+    end
+  endtask
+
+  // BUSY is 1 while a frame is in the block, FRAME_COUNT counts the frames whose last beat has gone, and no flag rises
+  // Each frame is taken as in the block from a line's time after its first beat to the edge of its last output beat.
+  task automatic check_status_samples();
+    longint unsigned edge_first;
+    longint unsigned edge_last;
+    longint unsigned sampled;
+    int finished;
+    int finishing;
+    int count;
+    int busy_checks;
+    int busy_frame;
+    busy_checks = 0;
+    if (frames_started != frames_finished || frames_finished > FRAME_DEPTH)
+      fail($sformatf("%s: %0d input frames against %0d output frames, so STATUS cannot be checked frame by frame",
+                     case_name, frames_started, frames_finished));
+    for (int i = 0; i < samples; i++) begin
+      sampled = sample_edge[i];
+      finished = 0;
+      finishing = 0;
+      busy_frame = -1;
+      for (int k = 0; k < frames_finished; k++) begin
+        edge_first = frame_start_cycle[k] + 1;
+        edge_last = frame_end_cycle[k] + 1;
+        if (edge_last < sampled)
+          finished++;
+        if (edge_last == sampled - 1)
+          finishing++;
+        if (edge_first + 256 < sampled && sampled <= edge_last)
+          busy_frame = k;
+      end
+      if (busy_frame >= 0) begin
+        busy_checks++;
+        if (!sample_status[i][0])
+          fail($sformatf("%s: STATUS %08h sampled on clk edge %0d shows BUSY 0 while frame %0d has beats to come",
+                         case_name, sample_status[i], sampled, busy_frame));
+      end
+
+      // Take a frame whose last beat went on the edge before the sampling edge in this read or the next
+      count = int'(sample_status[i][31:16]) - status_count_base;
+      if (count > finished || count < finished - finishing)
+        fail($sformatf("%s: STATUS %08h sampled on clk edge %0d, expected FRAME_COUNT %0d", case_name,
+                       sample_status[i], sampled, finished + status_count_base));
+      if ((sample_status[i] & STATUS_FLAGS) != 0)
+        fail($sformatf("%s: STATUS %08h sampled on clk edge %0d shows a flag", case_name, sample_status[i], sampled));
+    end
+    note($sformatf("%0d STATUS samples, %0d of them while a frame was in the block", samples, busy_checks));
+  endtask
+
+  // Run a whole case one frame at a time under random output back-pressure, and read STATUS back to back
+  // Each frame's first beat waits for the frame before it to come out, so that the block drains at every frame end.
+  task automatic run_polled_case(input string name);
+    load_case(name);
+    note($sformatf("running %s one frame at a time with STATUS polled", name));
+    serial_frames = 1'b1;
+    sink_mode = MODE_RANDOM;
+    sink_percent = 50;
+    polling = 1'b1;
+    fork
+      begin
+        run_loaded(0);
+        polling = 1'b0;
+      end
+      poll_status();
+    join
+    serial_frames = 1'b0;
+    sink_mode = MODE_FULL;
+    check_status_samples();
+    check_case_status(-1);
   endtask
 
   task automatic run_case(input string name, input int frames);
@@ -1887,6 +1989,157 @@ module ipm_tb;
           fail($sformatf("%s never met the copy at offset %0d", meet_text(kind), offset));
   endtask
 
+  // Reset bypass: test_mode at 1 with scan_en at 0 and the clocks at their func periods
+
+  // Rising clk edges from a core reset's release to the first sample point with s_axis_pix_tready at 1
+  task automatic ready_edges_after_release(output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      #(period_ns * 0.75);
+    end while (!s_axis_pix_tready && edges < 64);
+    if (!s_axis_pix_tready)
+      fail("s_axis_pix_tready stays low after the core reset");
+  endtask
+
+  // With no AXI4-Lite request open, each ready is 1 exactly when the slave is out of reset
+  task automatic watch_readies(input int cycles, input string what);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk);
+      #(quarter_ns);
+      if ({s_axil_awready, s_axil_wready, s_axil_arready} != {3{axil_side_ready()}})
+        fail($sformatf("%s: awready %0d wready %0d arready %0d, expected %0d", what, s_axil_awready, s_axil_wready,
+                       s_axil_arready, axil_side_ready()));
+    end
+  endtask
+
+  // Wait for STATUS.BUSY to clear and compare the rest of STATUS
+  task automatic expect_idle_status(input string what);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    read_status(data);
+    while (data[0] && polls < 200) begin
+      polls++;
+      repeat (16)
+        @(negedge clk);
+      read_status(data);
+    end
+    if (data != {16'(count_expected), 16'h0})
+      fail($sformatf("%s: STATUS %08h, expected %08h", what, data, {16'(count_expected), 16'h0}));
+  endtask
+
+  // Frame 0 of the loaded case, programmed again each time
+  task automatic bypass_frame(input string what);
+    note($sformatf("one frame %s", what));
+    write_case_frame(0);
+    source_clear();
+    add_input_frame(0);
+    sink_clear();
+    add_output_frame(0);
+    source_enable = 1'b1;
+    sink_enable = 1'b1;
+    frames_programmed = 1;
+    wait_stream_end();
+    if (source_held_at_end)
+      fail($sformatf("the frame %s was not accepted", what));
+    count_expected++;
+    expect_idle_status($sformatf("after the frame %s", what));
+  endtask
+
+  // Core reset alone at the minimum length, released an eighth of a cycle after a falling edge
+  task automatic bypass_core_reset(output int edges);
+    place_in_phase(0, 0.125);
+    source_enable = 1'b0;
+    sink_enable = 1'b0;
+    rst_n = 1'b0;
+    repeat (4)
+      @(negedge clk);
+    #(quarter_ns / 2.0);
+    rst_n = 1'b1;
+    count_expected = 0;
+    source_clear();
+    sink_clear();
+    fork
+      ready_edges_after_release(edges);
+      watch_readies(8, "after the core reset's release");
+    join
+    note($sformatf("s_axis_pix_tready rises on clk edge %0d after rst_n (test_mode %0d)", edges, test_mode));
+  endtask
+
+  task automatic test_bypass();
+    logic [31:0] data;
+    longint unsigned release_cycle;
+    int func_edges;
+    int edges;
+    bit done;
+    watchdog_cycles = 400000;
+    reset_block(10);
+    load_case("regs");
+    if (input_frames < 1 || output_frame_first[1] == output_frame_first[0])
+      fail("regs no longer starts with a frame that gives output");
+
+    // Take the func-mode reference
+    bypass_frame("in func mode");
+    bypass_core_reset(func_edges);
+    if (func_edges < 3)
+      fail($sformatf("s_axis_pix_tready rose %0d edges after rst_n in func mode, before the synchronizer let go",
+                     func_edges));
+
+    // Enter test mode under both resets
+    place_in_phase(0, 0.125);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    axil_master_reset();
+    repeat (4)
+      @(negedge clk);
+    test_mode = 1'b1;
+    repeat (4)
+      @(negedge clk);
+    #(quarter_ns / 2.0);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    shadow_clear();
+    count_expected = 0;
+    fork
+      ready_edges_after_release(edges);
+      watch_readies(8, "after both resets' release in test mode");
+    join
+    if (edges != func_edges - 2)
+      fail($sformatf("test mode: s_axis_pix_tready rose %0d edges after rst_n, expected %0d", edges, func_edges - 2));
+    bypass_frame("in test mode");
+
+    // AXI4-Lite reset alone: the readies fall with the pin, and a read offered as the pin rises just after an
+    // axil_clk edge is accepted on the next edge and returns the kept FRAME_COUNT
+    note("AXI4-Lite reset alone in test mode");
+    place_in_phase(0, 0.125);
+    axil_rst_n = 1'b0;
+    axil_master_reset();
+    watch_readies(8, "in the AXI4-Lite reset");
+    place_in_phase(1, 0.75);
+    axil_rst_n = 1'b1;
+    shadow_clear();
+    release_cycle = cycle;
+    axil_read(ADDR_STATUS, data, done);
+    if (!done)
+      fail("the STATUS read after the AXI4-Lite reset was cut");
+    if (read_edge != release_cycle + 2)
+      fail($sformatf("the read offered at the AXI4-Lite reset's release was accepted %0d clk edges later, expected 2",
+                     read_edge - release_cycle));
+    if (data != {16'(count_expected), 16'h0})
+      fail($sformatf("STATUS %08h in the first read after the AXI4-Lite reset, expected %08h", data,
+                     {16'(count_expected), 16'h0}));
+    check_shadow("after the AXI4-Lite reset in test mode");
+
+    // Core reset alone
+    bypass_core_reset(edges);
+    if (edges != func_edges - 2)
+      fail($sformatf("test mode: s_axis_pix_tready rose %0d edges after rst_n, expected %0d", edges, func_edges - 2));
+    expect_idle_status("after the core reset in test mode");
+    bypass_frame("after the resets in test mode");
+  endtask
+
   // Tests
   string idle_case = "regs";
   int burst_frames = 2;
@@ -1992,14 +2245,18 @@ module ipm_tb;
   endtask
 
   task automatic test_directed();
-    string names [6];
-    names = '{"r3_first_rows", "r6_cross_level", "r7_sign_change", "roll", "src_rows_116", "third_frame"};
+    string names [7];
+    names = '{"r3_first_rows", "r6_cross_level", "r7_sign_change", "roll", "src_rows_116", "third_frame",
+              "random_matrices"};
     watchdog_cycles = 4000000;
     foreach (names[i]) begin
       if (only_case != "" && only_case != names[i])
         continue;
       reset_block(10);
-      run_case(names[i], 0);
+      if (names[i] == "random_matrices")
+        run_polled_case(names[i]);
+      else
+        run_case(names[i], 0);
     end
   endtask
 
@@ -2038,6 +2295,8 @@ module ipm_tb;
         test_commit_phase();
       "grid":
         test_grid();
+      "test_mode":
+        test_bypass();
       default:
         fail({"unknown test ", test_name});
     endcase
