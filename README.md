@@ -10,8 +10,7 @@ line buffers.
 
 **Status: not signed off.** The full design is synthesized and placed on
 its L floorplan, and every testbench run passes on the RTL. Clock tree,
-routing, GDS and the whole sign-off run are still open; `signoff/pending`
-lists the checks that are known to miss.
+routing, GDS and the whole sign-off run are still open.
 
 ![Placed layout](runs/ipm_placed.png)
 
@@ -29,7 +28,7 @@ lists the checks that are known to miss.
 | Starting utilization | 52% | 52.08% of the L core | `place-r16-b`, bcaa2d2 |
 | Planned size | about 31,000 cells | 40,868 cells without buffers (`RECIP_WIDTH` 16) | `place-r16-b`, bcaa2d2 |
 | Line and branch coverage | at least 90% each | 99.2% of lines, 98.2% of branches | `signoff --only coverage`, RTL of bcaa2d2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80% of 30 (listed in `signoff/pending`), control met | `signoff --only mutants`, b683072 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20) | `signoff --only bench,mutants`, 21c224b |
 
 The run names are those of `runs/README.rst`. A figure marked as an estimate
 rests on a netlist before the clock tree or on estimated parasitics.
