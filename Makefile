@@ -32,5 +32,12 @@ coverage:
 early: $(BUILD)/ipm/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/ipm/3_place.odb --out $(BUILD)/signoff/early
 
+# Whole flow to GDS, the whole sign-off run and the own scripts
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipm; \
+	  status=$$?; \
+	  $(MAKE) --no-print-directory grid-cycles x-check gated-flops power-ratio scan-flush utilization check-floorplan \
+	  && exit $$status
+
 clean:
 	rm -rf $(BUILD)/ipm $(BUILD)/signoff

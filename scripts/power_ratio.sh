@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=${IPM_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
 cd "$root"
-work=build/own/power
+work=${POWER_WORK:-build/own/power}
 idle_limit=15
 burst_limit=40
 
@@ -78,10 +78,17 @@ awk '
 ' "$work/cells_liberty.v" > "$work/cells.v"
 
 # build the bench on the netlist
+# The netlist is verilated as a block of its own. Verilated together with the traced netlist, the
+# testbench's forked tasks with delays stop Verilator 5.046 in V3Localize, and -fno-gate avoids
+# that only at about nine times the run time.
 # The testbench coroutines are compiled without optimization, because one of them is a single
 # function of over 100,000 lines that takes minutes at -O1 and runs only once.
-sources="$work/cells.v scripts/power/sg13g2_slgcp_1.v $sram_models $netlist tb/ipm_tb.sv scripts/power/bench_main.cpp"
-key=$( (cat $sources; verilator --version) | sha1sum | cut -d' ' -f1)
+sources="scripts/power/bench.vlt $work/cells.v scripts/power/sg13g2_slgcp_1.v $sram_models $netlist tb/ipm_tb.sv
+  scripts/power/bench_main.cpp"
+options="--cc --exe --hierarchical --timing --trace-saif --trace-underscore --timescale 1ns/1ps -DFUNCTIONAL
+  --verilate-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN
+  --output-split 20000 --output-split-cfuncs 2000 --output-split-ctrace 2000"
+key=$( (cat $sources; echo $options; verilator --version) | sha1sum | cut -d' ' -f1)
 obj=$work/obj
 if [ -x "$obj/bench" ] && [ "$(cat "$obj/key" 2> /dev/null)" = "$key" ]; then
   echo "power-ratio: bench already built for this netlist"
@@ -89,18 +96,17 @@ else
   echo "power-ratio: verilating $netlist"
   rm -rf "$obj"
   start=$SECONDS
-  verilator --cc --exe --timing --trace-saif --trace-underscore --timescale 1ns/1ps -DFUNCTIONAL --verilate-jobs 4 \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
-    --output-split 20000 --output-split-cfuncs 2000 --output-split-ctrace 2000 \
-    --Mdir "$obj" --top-module ipm_tb --prefix Vbench -o bench $sources > "$work/verilate.log" 2>&1 \
+  verilator $options --Mdir "$obj" --top-module ipm_tb --prefix Vbench -o bench $sources > "$work/verilate.log" 2>&1 \
     || { grep -m 10 "%Error" "$work/verilate.log"; fail "verilator stopped, see $work/verilate.log"; }
   coroutines=$(cd "$obj" && grep -l "^VlCoroutine" Vbench___024root__*.cpp | sed 's/\.cpp$//')
   list() { sed -n "/^$1 +=/,/^\$/p" "$obj/Vbench_classes.mk" | grep -v "+=" | tr -d '\\ ' | grep -v '^$' || true; }
   fast=$(list VM_CLASSES_FAST | grep -vxF "$coroutines" | tr '\n' ' ')
   slow="$(list VM_CLASSES_SLOW | tr '\n' ' ') $(echo $coroutines)"
   echo "power-ratio: compiling with 4 jobs"
+  make -C "$obj/Vipm" -f Vipm.mk -j 4 VM_PREFIX=Vipm OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1 > "$work/make.log" 2>&1 \
+    || { tail -5 "$work/make.log"; fail "the netlist block does not compile, see $work/make.log"; }
   make -C "$obj" -f Vbench.mk -j 4 VM_CLASSES_FAST="$fast" VM_CLASSES_SLOW="$slow" \
-    OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1 bench > "$work/make.log" 2>&1 \
+    OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1 bench >> "$work/make.log" 2>&1 \
     || { tail -5 "$work/make.log"; fail "the bench does not compile, see $work/make.log"; }
   echo "$key" > "$obj/key"
   echo "power-ratio: bench built in $((SECONDS - start)) s"

@@ -1,0 +1,4 @@
+// Netlist bench blocks
+
+`verilator_config
+hier_block -module "ipm"
