@@ -21,8 +21,8 @@ routing, GDS and the whole sign-off run are still open.
 | Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | placed WNS -0.117 ns with ideal clocks (the bar before the clock tree is -0.43 ns); not yet routed | `place-r16-b`, bcaa2d2 |
 | Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | bench `test=workload`, dfeb123 |
 | 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles`, dfeb123 |
-| Idle standard-cell power | at most 15% of full load | 8.5% (estimate: placed netlist at `RECIP_WIDTH` 18 without a clock tree, estimated parasitics) | `make power-ratio` on `place-r18` |
-| 25% bursts | at most 40% of full load | 33.5% (same estimate) | `make power-ratio` on `place-r18` |
+| Idle standard-cell power | at most 15% of full load | 9.0% (1.22 of 13.50 mW; estimate: placed netlist without a clock tree, estimated parasitics) | `make power-ratio` on `place-r16-b` |
+| 25% bursts | at most 40% of full load | 34.3% (4.63 mW; same estimate) | `make power-ratio` on `place-r16-b` |
 | Flops behind clock gates | at least 90% | 96.7% (5,713 of 5,910) | `make gated-flops` on the synthesis of `place-r16-b` |
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Starting utilization | 52% | 52.08% of the L core | `place-r16-b`, bcaa2d2 |
