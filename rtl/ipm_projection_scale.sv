@@ -400,8 +400,16 @@ module ipm_projection_scale #(
   // S is zero unless the increment carries into it
   logic [63:0]            incremented;
   logic                   upper_zero;
+  logic [31:0]            lower_incremented;
+  logic [31:0]            upper_incremented;
+  logic                   lower_carry;
 
-  assign incremented = larger_flip + {63'b0, larger_sign};
+  // Select the upper half by the lower half's carry, because the area mapping
+  // made the 64-bit increment one ripple chain of 7.7 ns after placement.
+  assign lower_incremented = larger_flip[31:0] + {31'b0, larger_sign};
+  assign lower_carry = larger_sign & (larger_flip[31:0] == '1);
+  assign upper_incremented = larger_flip[63:32] + 32'd1;
+  assign incremented = {lower_carry ? upper_incremented : larger_flip[63:32], lower_incremented};
   assign upper_zero = (larger_flip[63:32] == '0) & ~(larger_sign & (larger_flip[31:0] == '1));
 
   always_ff @(posedge increment_clk) begin
