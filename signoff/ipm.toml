@@ -3,10 +3,13 @@ include = "signoff/ipm.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/ipm"
+
 [files]
-synth = "build/ipm/1_synth.v"
-odb = "build/ipm/6_final.odb"
-gds = "build/ipm/6_final.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
