@@ -1,0 +1,127 @@
+# ipm back-end rules
+
+ifndef FLOW_DIR
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+# kit views
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_LEAF_SPAN = 300
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export CLOCK_DELAY_CELL = sg13g2_buf_4
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export ROUTE_THREADS = 8
+export ROUTE_ADJUST_METAL2 = 0.5
+export ROUTE_ADJUST_METAL3 = 0.3
+export ROUTE_ADJUST_UPPER = 0.1
+export ROUTE_SETUP_FLOOR = -0.1
+export ROUTE_HOLD_FLOOR = -0.05
+export DETAILED_ROUTE_ITERATIONS = 40
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_ROUNDS = 3
+
+# finishing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# views
+VIEWS_BUILD ?= build/views
+export VIEWS_RESULTS = $(VIEWS_BUILD)
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+VIEW_FILES = $(VIEWS_BUILD)/ipm.lef $(VIEWS_BUILD)/ipm.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/ipm_$(corner).lib \
+  $(VIEWS_BUILD)/ipm_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(VIEWS_BUILD)/ipm_$(mode).sdc)
+
+.PHONY: cts route eco finish views backend-inputs
+
+cts: $(IPM_BUILD)/4_cts.odb
+route: $(IPM_BUILD)/5_route.odb
+eco: $(IPM_BUILD)/5_eco.odb
+finish: $(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.gds
+views: $(VIEW_FILES)
+
+# digest a stage's inputs
+# A stage depends on the digest of its inputs, which is rewritten only when their content
+# changes, so a touched but unchanged file rebuilds nothing.
+DIGESTS = $(IPM_BUILD)/digests
+BACKEND_COMMON = $(addprefix $(FLOW_DIR)/scripts/,load.tcl checks.tcl report.tcl rc.tcl route_setup.tcl) \
+  $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(SDC_FILE)
+define digest
+	@mkdir -p $(dir $@)
+	@sha256sum $(sort $(filter-out backend-inputs,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(DIGESTS)/cts: $(IPM_BUILD)/3_place.odb $(FLOW_DIR)/scripts/cts.tcl $(BACKEND_COMMON) backend-inputs
+	$(digest)
+$(DIGESTS)/route: $(IPM_BUILD)/4_cts.odb $(FLOW_DIR)/scripts/route.tcl $(BACKEND_COMMON) backend-inputs
+	$(digest)
+ROUTE_SPEFS = $(foreach corner,$(CORNERS),$(IPM_BUILD)/parasitics/5_route/$(corner).spef)
+$(DIGESTS)/eco: $(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) $(FLOW_DIR)/scripts/eco.tcl $(BACKEND_COMMON) backend-inputs
+	$(digest)
+$(DIGESTS)/finish: $(IPM_BUILD)/5_eco.odb $(addprefix $(FLOW_DIR)/scripts/,finish.tcl stream_gds.py) \
+  $(BACKEND_COMMON) backend-inputs
+	$(digest)
+$(DIGESTS)/views: $(IPM_BUILD)/6_final.odb $(FLOW_DIR)/scripts/views.tcl $(BACKEND_COMMON) \
+  $(foreach mode,$(VIEW_MODES),$(IPM_ROOT)/constraints/ipm_$(mode).sdc) backend-inputs
+	$(digest)
+
+# run one stage in openroad, dropping its outputs when it fails
+# $(1) names the script and the log, $(2) the stage's outputs.
+define stage
+	mkdir -p $(STAGE_LOGS)
+	$(TIMED) $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/$(1).tcl > $(STAGE_LOGS)/$(1).log 2>&1 \
+	  || (tail -25 $(STAGE_LOGS)/$(1).log; rm -f $(2); exit 1)
+	grep -E "^(Clock|Route|ECO|Final|Stream|Views|Report):" $(STAGE_LOGS)/$(1).log
+endef
+
+# build the clock trees and repair timing on them
+$(IPM_BUILD)/4_cts.odb: $(DIGESTS)/cts
+	$(call stage,cts,$@)
+
+# route globally, judge the result and route in detail
+$(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) &: $(DIGESTS)/route
+	$(call stage,route,$(IPM_BUILD)/5_route.odb $(IPM_BUILD)/5_1_global_route.odb $(ROUTE_SPEFS))
+
+# repair what the extracted routing still misses
+$(IPM_BUILD)/5_eco.odb: $(DIGESTS)/eco
+	$(call stage,eco,$@)
+
+# fill and write the final database, DEF, netlist and GDS
+$(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.def $(IPM_BUILD)/6_final.v $(IPM_BUILD)/6_final.gds &: $(DIGESTS)/finish
+	$(call stage,finish,$(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.def $(IPM_BUILD)/6_final.v $(IPM_BUILD)/6_final.gds)
+
+# write the views, each timing corner in a session of its own
+$(VIEWS_BUILD)/ipm.lef: $(DIGESTS)/views
+	mkdir -p $(VIEWS_BUILD)
+	VIEW=lef $(call stage,views,$@)
+
+$(VIEWS_BUILD)/ipm_%.lib $(VIEWS_BUILD)/ipm_%.spef: $(DIGESTS)/views
+	mkdir -p $(VIEWS_BUILD)
+	CORNERS=$* VIEW=corner $(TIMED) $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/views.tcl > $(STAGE_LOGS)/views_$*.log 2>&1 \
+	  || (tail -25 $(STAGE_LOGS)/views_$*.log; rm -f $(VIEWS_BUILD)/ipm_$*.lib $(VIEWS_BUILD)/ipm_$*.spef; exit 1)
+	grep "^Views:" $(STAGE_LOGS)/views_$*.log
+
+$(VIEWS_BUILD)/ipm_%.sdc: $(DIGESTS)/views
+	mkdir -p $(VIEWS_BUILD)
+	VIEW=mode VIEW_MODE=$* MODE_SDC=$(IPM_ROOT)/constraints/ipm_$*.sdc $(TIMED) $(OPENROAD_STAGE) \
+	  $(FLOW_DIR)/scripts/views.tcl > $(STAGE_LOGS)/views_$*.log 2>&1 \
+	  || (tail -25 $(STAGE_LOGS)/views_$*.log; rm -f $@; exit 1)
+	grep "^Views:" $(STAGE_LOGS)/views_$*.log
+
+$(VIEWS_BUILD)/ipm.v: $(IPM_BUILD)/6_final.v
+	mkdir -p $(VIEWS_BUILD)
+	cp $< $@

@@ -1,0 +1,132 @@
+# ipm closing ECO
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] report.tcl]
+load_design $::env(FLOW_RESULTS)/5_route.odb
+set ::clock_tree_built 1
+suppress_message STA 1062
+read_checked_sdc $::env(SDC_FILE)
+check_constraints
+source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] route_setup.tcl]
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4 $::env(ROUTE_ADJUST_UPPER)
+set_global_routing_layer_adjustment Metal5 $::env(ROUTE_ADJUST_UPPER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout 8 [current_design]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(FLOW_RESULTS)/reports
+
+# time the routed design
+# The routing stage's own extraction is read, because extracting here would change the wires
+# that the router reads back.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_RESULTS)/parasitics/5_route/$corner.spef
+}
+set before [stage_report 5_eco_before]
+set violations [expr {[dict get $before max_slew_violations] + [dict get $before max_capacitance_violations] +
+  [dict get $before max_fanout_violations]}]
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $violations == 0} {
+  puts "ECO: the routed design meets timing and the electrical limits, nothing to repair"
+  write_db $::env(FLOW_RESULTS)/5_eco.odb
+  exit 0
+}
+
+# record the placement and connections
+# Only what the repair changes is placed and routed again, so every cell and net is compared
+# with this record afterwards.
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  return [lsort $pins]
+}
+set connected {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set connected [$net getName] [net_pins $net]
+}
+
+# repair on the extracted parasitics
+# The incremental global route keeps the routes of the nets that the repair does not touch.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+
+# legalize new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+      [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# clear the wires of every net that changed
+# A net is routed again when its pins changed or one of its cells moved or changed size.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] ||
+      [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set pins [net_pins $net]
+  set changed [expr {![dict exists $connected [$net getName]] || [dict get $connected [$net getName]] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $moved [lindex $pin 0]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "ECO: [dict size $moved] cells new, moved or resized, wires of $cleared nets cleared"
+tee -variable log {global_route -end_incremental -verbose}
+set overflow 0
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
+  [string range $log [string last "Final congestion report" $log] end] -> overflow
+
+# route the changed nets in detail
+set_thread_count $::env(ROUTE_THREADS)
+set route_arguments [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -output_drc $reports/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+set rounds 0
+while {[check_antennas -report_file $reports/5_eco_antenna.rpt] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+set_thread_count $::env(OPENROAD_THREADS)
+global_connect
+set markers [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
+write_db $::env(FLOW_RESULTS)/5_eco.odb
+
+# report with extracted parasitics
+extract_corners $::env(FLOW_RESULTS)/parasitics/5_eco
+stage_report 5_eco [dict create overflow $overflow router_markers $markers antenna_violations $antennas \
+  nets_rerouted $cleared]
+if {$markers > 0} {
+  puts "Error: $markers router markers remain, see $reports/5_eco_drc.rpt"
+  exit 1
+}
