@@ -44,9 +44,39 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 0 (early route)
      - not run
      - 689,194
+   * - ``place-r16-c``
+     - 4b64de4
+     - detailed placement
+     - +0.191
+     - 0
+     - not judged
+     - 0 (early route)
+     - not run
+     - 689,194
+   * - ``route-r18``
+     - working tree after 30ce4ae
+     - detailed route
+     - +0.044 (global route)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 router markers
+     - 919,278
+   * - ``route-r16``
+     - f39c610 on the placement of 4b64de4
+     - global route
+     - -0.218
+     - -1.431
+     - +0.050 (fast)
+     - 0
+     - not run
+     - 893,536
 
 Area is the standard-cell area after scan replacement, before placement
-buffers. The records of the runs that decided something are:
+buffers, for placement runs, and the whole standard-cell area for routing
+runs. The records of the runs that decided something are:
 
 * ``trial-placement.rst``: the first placements of the full design, the
   choice of ``RECIP_WIDTH`` and the fix of the one failing path.
+* ``first-route.rst``: the first clock trees and routes, and the row-scale
+  path that the global route showed.
