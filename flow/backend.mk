@@ -80,47 +80,42 @@ $(DIGESTS)/views: $(IPM_BUILD)/6_final.odb $(FLOW_DIR)/scripts/views.tcl $(BACKE
 	$(digest)
 
 # run one stage in openroad, dropping its outputs when it fails
-# $(1) names the script and the log, $(2) the stage's outputs.
+# $(1) names the script, $(2) the stage's outputs, $(3) the log and $(4) settings for the session.
 define stage
 	mkdir -p $(STAGE_LOGS)
-	$(TIMED) $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/$(1).tcl > $(STAGE_LOGS)/$(1).log 2>&1 \
-	  || (tail -25 $(STAGE_LOGS)/$(1).log; rm -f $(2); exit 1)
-	grep -E "^(Clock|Route|ECO|Final|Stream|Views|Report):" $(STAGE_LOGS)/$(1).log
+	$(4) $(TIMED) $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/$(1).tcl > $(STAGE_LOGS)/$(3).log 2>&1 \
+	  || (tail -25 $(STAGE_LOGS)/$(3).log; rm -f $(2); exit 1)
+	grep -E "^(Clock|Route|ECO|Final|Stream|Views|Report):" $(STAGE_LOGS)/$(3).log
 endef
 
 # build the clock trees and repair timing on them
 $(IPM_BUILD)/4_cts.odb: $(DIGESTS)/cts
-	$(call stage,cts,$@)
+	$(call stage,cts,$@,4_cts)
 
 # route globally, judge the result and route in detail
 $(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) &: $(DIGESTS)/route
-	$(call stage,route,$(IPM_BUILD)/5_route.odb $(IPM_BUILD)/5_1_global_route.odb $(ROUTE_SPEFS))
+	$(call stage,route,$(IPM_BUILD)/5_route.odb $(IPM_BUILD)/5_1_global_route.odb $(ROUTE_SPEFS),5_route)
 
 # repair what the extracted routing still misses
 $(IPM_BUILD)/5_eco.odb: $(DIGESTS)/eco
-	$(call stage,eco,$@)
+	$(call stage,eco,$@,5_eco)
 
 # fill and write the final database, DEF, netlist and GDS
 $(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.def $(IPM_BUILD)/6_final.v $(IPM_BUILD)/6_final.gds &: $(DIGESTS)/finish
-	$(call stage,finish,$(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.def $(IPM_BUILD)/6_final.v $(IPM_BUILD)/6_final.gds)
+	$(call stage,finish,$(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.def $(IPM_BUILD)/6_final.v $(IPM_BUILD)/6_final.gds,6_final)
 
 # write the views, each timing corner in a session of its own
 $(VIEWS_BUILD)/ipm.lef: $(DIGESTS)/views
 	mkdir -p $(VIEWS_BUILD)
-	VIEW=lef $(call stage,views,$@)
+	$(call stage,views,$@,views_lef,VIEW=lef)
 
 $(VIEWS_BUILD)/ipm_%.lib $(VIEWS_BUILD)/ipm_%.spef: $(DIGESTS)/views
 	mkdir -p $(VIEWS_BUILD)
-	CORNERS=$* VIEW=corner $(TIMED) $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/views.tcl > $(STAGE_LOGS)/views_$*.log 2>&1 \
-	  || (tail -25 $(STAGE_LOGS)/views_$*.log; rm -f $(VIEWS_BUILD)/ipm_$*.lib $(VIEWS_BUILD)/ipm_$*.spef; exit 1)
-	grep "^Views:" $(STAGE_LOGS)/views_$*.log
+	$(call stage,views,$(VIEWS_BUILD)/ipm_$*.lib $(VIEWS_BUILD)/ipm_$*.spef,views_$*,CORNERS=$* VIEW=corner)
 
 $(VIEWS_BUILD)/ipm_%.sdc: $(DIGESTS)/views
 	mkdir -p $(VIEWS_BUILD)
-	VIEW=mode VIEW_MODE=$* MODE_SDC=$(IPM_ROOT)/constraints/ipm_$*.sdc $(TIMED) $(OPENROAD_STAGE) \
-	  $(FLOW_DIR)/scripts/views.tcl > $(STAGE_LOGS)/views_$*.log 2>&1 \
-	  || (tail -25 $(STAGE_LOGS)/views_$*.log; rm -f $@; exit 1)
-	grep "^Views:" $(STAGE_LOGS)/views_$*.log
+	$(call stage,views,$@,views_$*,VIEW=mode VIEW_MODE=$* MODE_SDC=$(IPM_ROOT)/constraints/ipm_$*.sdc)
 
 $(VIEWS_BUILD)/ipm.v: $(IPM_BUILD)/6_final.v
 	mkdir -p $(VIEWS_BUILD)

@@ -1,7 +1,7 @@
 # ipm back-end reports
 
 # measure cells and the L-shaped core
-# Fill, antenna and tie cells are physical or constant only, so they are counted apart.
+# Fill cells are left out of the cell count and area, as sign-off leaves them out.
 proc design_figures {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -21,7 +21,6 @@ proc design_figures {} {
     }
     if {[string match sg13g2_antenna* $name]} {
       dict incr figures antenna_cells
-      continue
     }
     dict incr figures cells
     dict set figures cell_area_um2 [expr {[dict get $figures cell_area_um2] + $area}]
