@@ -36,3 +36,13 @@ reason = "each reset is asserted asynchronously from outside and released throug
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite access completes with OKAY, unmapped addresses included, so the response codes are tied"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the registers have no privileged or secure view, so the protection attributes are ignored"
