@@ -64,13 +64,13 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 919,278
    * - ``route-r16``
      - f39c610 on the placement of 4b64de4
-     - global route
-     - -0.218
-     - -1.431
+     - final (ECO, fill, GDS)
+     - -0.316
+     - -0.895
      - +0.050 (fast)
      - 0
-     - not run
-     - 893,536
+     - 0 router markers
+     - 894,445
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing

@@ -59,5 +59,51 @@ next step.
      - +0.050
      - 223
 
-Not yet run on this layout: detailed-route results, extraction, the whole
-sign-off run, DRC and LVS.
+Detailed routing of ``route-r16`` ended with no router marker and no
+antenna violation after one antenna round:
+
+.. code-block:: text
+
+   Completing 100% with 0 violations.
+   Route: 0 router markers and 0 antenna violations after 1 antenna rounds
+
+With extracted parasitics the slow corner then missed setup by 0.233 ns, and
+after the scripted ECO by 0.316 ns (TNS -0.895 ns) on three endpoints in the
+builder's averaging registers. Their path ends in an ``o21ai_1`` that drives
+0.24 pF of wire (2.8 ns), a net that the repair did not buffer; the same kind
+of net gives the 29 slew and 27 capacitance misses. On the ``RECIP_WIDTH`` =
+18 layout the ECO ended at -2.67 ns, mostly on read-bus paths, because gather
+select logic had been placed inside the shared strip's channel and its nets
+detoured around the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``route-r16``)
+     - Setup WNS, slow (ns)
+     - Setup TNS, slow (ns)
+     - Hold WNS, fast (ns)
+     - Slew / capacitance misses
+   * - Detailed route, extracted
+     - -0.233
+     - -1.296
+     - -0.025
+     - 33 / 37
+   * - ECO and final
+     - -0.316
+     - -0.895
+     - +0.050
+     - 29 / 27
+
+The final layout has 55,982 cells (894,445 um2) and 128,750 fill cells at
+57.7% utilization of the L core. Its GDS was streamed with 184 port labels,
+and the whole sign-off run was started on it (``build/signoff/ipm-r16``).
+
+The next fixes follow from these paths: keep everything but the capture
+registers out of the SRAM channels (hard blockages, or a fence for the
+gather at the inner corner), set the fanout limit of eight in placement so
+that ``scan_en`` and the resets are buffered there, remove the rebuffer
+chains, and buffer the long nets that repair left unbuffered. The output
+hold of ``m_axis_bev_tdata`` at the fast corner, timed one corner at a time,
+misses by 0.07 ns on the ``RECIP_WIDTH`` = 18 layout and must be checked on
+this one.

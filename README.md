@@ -9,10 +9,10 @@ L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
 **Status: not signed off.** The full design is synthesized and placed on
-its L floorplan, and every testbench run passes on the RTL. The clock tree
-meets setup and hold; the first global route at `RECIP_WIDTH` 16 misses
-setup by 0.22 ns on one path, and detailed routing, GDS and the whole
-sign-off run are still open (`runs/first-route.rst`).
+its L floorplan, and every testbench run passes on the RTL. The first
+routed layout is clean of router markers and antenna violations and misses
+setup by 0.32 ns at the slow corner on three endpoints; its whole sign-off
+run and the closing fixes are still open (`runs/first-route.rst`).
 
 ![Placed layout](runs/ipm_placed.png)
 
@@ -20,7 +20,7 @@ sign-off run are still open (`runs/first-route.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | clock tree: WNS +0.133 ns, hold +0.006 ns at the fast corner; global route: WNS -0.218 ns (estimated parasitics); not yet extracted | `route-r16`, f39c610 on the placement of 4b64de4 |
+| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | routed and extracted by the flow: WNS -0.316 ns, TNS -0.895 ns; hold +0.050 ns at the fast corner | `route-r16`, f39c610 on the placement of 4b64de4 |
 | Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | bench `test=workload`, dfeb123 |
 | 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles`, dfeb123 |
 | Idle standard-cell power | at most 15% of full load | 9.0% (1.22 of 13.50 mW; estimate: placed netlist without a clock tree, estimated parasitics) | `make power-ratio` on `place-r16-b` |
