@@ -14,7 +14,7 @@ routed layout is clean of router markers and antenna violations and misses
 setup by 0.32 ns at the slow corner on three endpoints; its whole sign-off
 run and the closing fixes are still open (`runs/first-route.rst`).
 
-![Placed layout](runs/ipm_placed.png)
+![Routed and filled layout of route-r16: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
 ## Targets and measured results
 
