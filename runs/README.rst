@@ -80,3 +80,4 @@ runs. The records of the runs that decided something are:
   choice of ``RECIP_WIDTH`` and the fix of the one failing path.
 * ``first-route.rst``: the first clock trees and routes, and the row-scale
   path that the global route showed.
+* ``whole-signoff.rst``: the first whole sign-off run, on ``route-r16``.

@@ -9,10 +9,13 @@ L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
 **Status: not signed off.** The full design is synthesized and placed on
-its L floorplan, and every testbench run passes on the RTL. The first
-routed layout is clean of router markers and antenna violations and misses
-setup by 0.32 ns at the slow corner on three endpoints; its whole sign-off
-run and the closing fixes are still open (`runs/first-route.rst`).
+its L floorplan, and every testbench run passes on the RTL. The first routed
+layout (`route-r16`) is clean of router markers and antenna violations, and
+its first whole sign-off run passes LVS, equivalence, gate simulation,
+crossings, hold, clocks, power and IR drop. It misses setup by 0.32 ns at the
+slow corner on three endpoints, slew, capacitance and port buffers, and the
+netlist-to-RTL comparison; each miss is listed in `signoff/pending`, and DRC
+was not finished (`runs/whole-signoff.rst`).
 
 ![Routed and filled layout of route-r16: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
@@ -20,13 +23,13 @@ run and the closing fixes are still open (`runs/first-route.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | routed and extracted by the flow: WNS -0.316 ns, TNS -0.895 ns; hold +0.050 ns at the fast corner | `route-r16`, f39c610 on the placement of 4b64de4 |
+| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup -0.316 ns on 3 endpoints (TNS -0.895 ns) in `func` at the slow corner; hold met in both modes at every corner | whole `signoff` run on `route-r16` |
 | Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | bench `test=workload`, dfeb123 |
 | 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles`, dfeb123 |
 | Idle standard-cell power | at most 15% of full load | 9.0% (1.22 of 13.50 mW; estimate: placed netlist without a clock tree, estimated parasitics) | `make power-ratio` on `place-r16-b` |
 | 25% bursts | at most 40% of full load | 34.3% (4.63 mW; same estimate) | `make power-ratio` on `place-r16-b` |
 | Flops behind clock gates | at least 90% | 96.7% (5,713 of 5,910) | `make gated-flops` on the synthesis of `place-r16-b` |
-| Static IR drop | at most 3% per rail | not yet measured | |
+| Static IR drop | at most 3% per rail | 0.07% on VDD, 0.11% on VSS, fed over every TopMetal1 pin shape | whole `signoff` run on `route-r16` |
 | Starting utilization | 52% | 52.08% of the L core | `place-r16-b`, bcaa2d2 |
 | Planned size | about 31,000 cells | 40,868 cells without buffers (`RECIP_WIDTH` 16) | `place-r16-b`, bcaa2d2 |
 | Line and branch coverage | at least 90% each | 99.2% of lines, 98.2% of branches | `signoff --only coverage`, RTL of bcaa2d2 |
