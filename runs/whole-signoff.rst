@@ -65,5 +65,18 @@ The misses and what follows from each:
   the final netlist with the synthesized one passes, so the next step is to
   keep those registers' names through synthesis or list them as retimed.
 
-Each miss stands in ``signoff/pending``. The DRC deck had not finished when
-the records were written, so DRC is unchecked here.
+Each miss stands in ``signoff/pending``. The DRC check had not finished
+when the records were written. Its decks for the front end, the back end and
+the extra rules had written reports with no marker, and the wells deck had
+written 776 markers of one rule:
+
+.. code-block:: text
+
+   5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um
+   polygon: (790.97,1261.08;790.97,1262.52;792.12,1262.52;792.12,1261.08)
+
+All of them lie between x = 10 and 794 um and y = 1115 and 1263 um, which is
+the channel of the level 0 strip's lower pair. The standard-cell rows in that
+channel come within 1.8 um of an SRAM's N-well, which is on another net, so
+the rows must stop further from the macro edges. This count was read from
+the deck's own report before the check ended, and is not signoff's verdict.

@@ -14,8 +14,9 @@ layout (`route-r16`) is clean of router markers and antenna violations, and
 its first whole sign-off run passes LVS, equivalence, gate simulation,
 crossings, hold, clocks, power and IR drop. It misses setup by 0.32 ns at the
 slow corner on three endpoints, slew, capacitance and port buffers, and the
-netlist-to-RTL comparison; each miss is listed in `signoff/pending`, and DRC
-was not finished (`runs/whole-signoff.rst`).
+netlist-to-RTL comparison, and its DRC decks show N-well spacing markers in
+one SRAM channel; each miss is listed in `signoff/pending`
+(`runs/whole-signoff.rst`).
 
 ![Routed and filled layout of route-r16: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
