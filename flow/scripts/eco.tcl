@@ -23,7 +23,12 @@ set reports $::env(FLOW_RESULTS)/reports
 
 # time the routed design
 # The routing stage's own extraction is read, because extracting here would change the wires
-# that the router reads back.
+# that the router reads back. The placement estimate comes first and is overwritten by the
+# extraction for every routed net, but it makes the resizer estimate the wires of the nets that
+# it creates or changes. Without it those nets were timed with no wire at all (EST-0027): on
+# ipm-c6 a new hold delay cell drove 0.07 pF that the repair had not seen and cost 0.18 ns of
+# setup slack.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_RESULTS)/parasitics/5_route/$corner.spef
 }
@@ -81,10 +86,18 @@ proc violating_drivers {} {
   tee -variable report -quiet {report_check_types -max_slew -max_capacitance -violators -max_count 1000}
   set drivers {}
   foreach line [split $report "\n"] {
-    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    # The report prints names unescaped (u_mip_bank[0].u_macro/A_DIN[34]), which get_pins would
+    # read as a pattern, so the database is searched by name instead.
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      puts "Error: ECO cannot find the instance of the violating pin $inst_name/$pin_name"
+      exit 1
+    }
+    set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL" && [[$iterm getNet] getSigType] ni {CLOCK POWER GROUND}} {
@@ -108,7 +121,7 @@ foreach driver [violating_drivers] {
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set location [list [expr {($x + 3 * $driver_x) / 4.0 / $dbu}] [expr {($y + 3 * $driver_y) / 4.0 / $dbu}]]
-  set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set pins [lmap iterm $loads {iterm_pin $iterm}]
   insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $pins -location $location \
     -buffer_name eco_split_$split -net_name eco_split_$split
   incr split

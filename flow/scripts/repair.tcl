@@ -47,3 +47,10 @@ proc rebuffer_strings {min_length} {
   }
   return $found
 }
+
+# the timer's pin of a database pin
+# Instance names in the database keep their escapes (u_mip_bank\[0\].u_macro) but a macro's pin
+# names do not (A_DIN[34]), and get_pins reads brackets as a pattern.
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]]
+}
