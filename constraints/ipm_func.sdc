@@ -34,9 +34,17 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set register_edge [at_mean_arrival axil_clk]
 
+# flow margin on input budgets
+# The flow's sessions load the slow and fast corners together, and at_mean_arrival then takes
+# the register nearest the mean at both; sign-off loads one corner at a time and takes the one
+# nearest that corner's mean. On ipm-c7 the flow's reference arrived 0.183 ns before sign-off's
+# at the slow corner, so the flow timed every input 0.183 ns short. The ECO sets
+# FLOW_INPUT_MARGIN to add that much to the inputs' -max delays; sign-off reads 0.
+set input_margin [expr {[info exists ::env(FLOW_INPUT_MARGIN)] ? $::env(FLOW_INPUT_MARGIN) : 0.0}]
+
 # pixel stream
 set pixel_inputs [get_ports {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tlast s_axis_pix_tuser}]
-set_input_delay {*}$core_edge -max 3.5 $pixel_inputs
+set_input_delay {*}$core_edge -max [expr {3.5 + $input_margin}] $pixel_inputs
 set_input_delay {*}$core_edge -min 0.0 $pixel_inputs
 set_output_delay {*}$core_edge -max 3.5 [get_ports s_axis_pix_tready]
 set_output_delay {*}$core_edge -min 0.0 [get_ports s_axis_pix_tready]
@@ -45,13 +53,13 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports s_axis_pix_tready]
 set bev_outputs [get_ports {m_axis_bev_tdata[*] m_axis_bev_tvalid m_axis_bev_tlast m_axis_bev_tuser}]
 set_output_delay {*}$core_edge -max 4.3 $bev_outputs
 set_output_delay {*}$core_edge -min 0.0 $bev_outputs
-set_input_delay {*}$core_edge -max 4.3 [get_ports m_axis_bev_tready]
+set_input_delay {*}$core_edge -max [expr {4.3 + $input_margin}] [get_ports m_axis_bev_tready]
 set_input_delay {*}$core_edge -min 0.0 [get_ports m_axis_bev_tready]
 
 # AXI4-Lite
 set axil_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
-set_input_delay {*}$register_edge -max 7.8 $axil_inputs
+set_input_delay {*}$register_edge -max [expr {7.8 + $input_margin}] $axil_inputs
 set_input_delay {*}$register_edge -min 0.0 $axil_inputs
 set_output_delay {*}$register_edge -max 7.8 $axil_outputs
 set_output_delay {*}$register_edge -min 0.0 $axil_outputs
@@ -61,11 +69,11 @@ set_output_delay {*}$register_edge -min 0.0 $axil_outputs
 # where scan_en keeps every chain out of the capture path.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max 3.5 $core_scan
+set_input_delay {*}$core_edge -max [expr {3.5 + $input_margin}] $core_scan
 set_input_delay {*}$core_edge -min 0.0 $core_scan
 set_output_delay {*}$core_edge -max 3.5 $core_scan_out
 set_output_delay {*}$core_edge -min 0.0 $core_scan_out
-set_input_delay {*}$register_edge -max 3.5 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_edge -max [expr {3.5 + $input_margin}] [get_ports {scan_in[7]}]
 set_input_delay {*}$register_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register_edge -max 3.5 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_edge -min 0.0 [get_ports {scan_out[7]}]
@@ -75,9 +83,9 @@ set_output_delay {*}$register_edge -min 0.0 [get_ports {scan_out[7]}]
 # in their own domain. The input delays give them an arrival on that domain's clock, so that
 # every synchronizer input counts as constrained. The bound of one period then replaces the
 # setup check, and the hold and removal checks are cut because the synchronizers own the release.
-set_input_delay {*}$core_edge -max 3.5 [get_ports rst_n]
+set_input_delay {*}$core_edge -max [expr {3.5 + $input_margin}] [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
-set_input_delay {*}$register_edge -max 3.5 [get_ports axil_rst_n]
+set_input_delay {*}$register_edge -max [expr {3.5 + $input_margin}] [get_ports axil_rst_n]
 set_input_delay {*}$register_edge -min 0.0 [get_ports axil_rst_n]
 set_max_delay 8.6956 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -826,12 +826,23 @@ their clock arrives about a unit subtree earlier than the registers that
 drive their enables, which every enable path must allow for.
 
 After the tree is built, nets that still drive more than eight sinks or
-span more than 300 um are split by a leaf buffer at the centre of each part.
-Each SRAM is then hung on the branch of its capture gate, so that its clock
-leads its capture registers, and ``axil_clk`` gets delay cells at its root
-until its registers' mean clock arrival matches that of ``clk``. The SDC is
-read again at that point, so the port budgets count from the trees' mean
-arrival.
+span more than 300 um, their driver included, are split by a leaf buffer at
+the centre of each part. Each SRAM is then hung on the branch of its capture
+gate, so that its clock leads its capture registers, and ``axil_clk`` gets
+delay cells at its root until its registers' mean clock arrival matches that
+of ``clk``.
+
+The port budgets count from the mean clock arrival, and sign-off holds the
+registers on port paths within 0.5 ns of it at every corner. Most registers
+sit behind a unit gate and its subtree, but the stream interfaces' control
+registers hang on the free trunk and arrived up to 1.03 ns early on
+``ipm-c3``. The flow finds the registers that take data from an input or
+drive an output through logic alone (clock, reset, scan-enable and
+test-mode ports left out) and gives each group of early ones on a leaf net a
+``sg13g2_buf_2`` of its own, then ``sg13g2_dlygate4sd3_1`` delay cells ahead of it while the group is
+more than 0.5 ns early and buffers after that, until every one is within
+0.3 ns of the mean at the slow corner. The SDC is read again at that point,
+so the port budgets count from the trees' mean arrival.
 
 Repair
 ------
@@ -843,9 +854,12 @@ without the margins the estimate at placement left nets that the extracted
 layout found over their limits. Setup repair at the clock tree and the
 global route removes every string of three or more single-fanout rebuffer
 cells that it leaves and repairs again without buffering. The ECO on the
-routed layout splits any net still over its slew or capacitance limit with
-one ``sg13g2_buf_8`` halfway between its driver and its loads, because the
-repair cannot rebuild a net's tree from extracted parasitics.
+routed layout times the routed nets from their extraction and the nets that
+it changes from a placement estimate, raises every buffer that its repair adds
+to ``sg13g2_buf_8``, and splits any net still over its slew or capacitance
+limit with one ``sg13g2_buf_8`` a quarter of the way from its driver to its
+loads, because the repair cannot rebuild a net's tree from extracted
+parasitics.
 
 Timing budgets
 --------------

@@ -20,10 +20,25 @@ export CTS_BALANCE_GATES = 0
 export CTS_LEAF_SPAN = 300
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export CLOCK_DELAY_CELL = sg13g2_buf_4
+export PORT_DRIVER_CELL = sg13g2_buf_2
+# delay of a PORT_DRIVER_CELL with its registers at the slow corner, as a late group's move reckons it
+export PORT_DRIVER_STEP = 0.15
+export PORT_DELAY_CELL = sg13g2_dlygate4sd3_1
+export PORT_DELAY_STEP = 0.5
+# Registers on port paths are held within 0.5 ns of the mean clock arrival at sign-off; the tree
+# puts them within 0.3 ns at placement so that routing has room.
+export PORT_SKEW_TARGET = 0.3
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
+# The ECO repairs setup to a wider margin than the earlier stages, for the difference between
+# the flow's extraction and sign-off's.
+export ECO_SETUP_MARGIN = 0.1
+# The flow's two-corner sessions time inputs against another reference register than sign-off's
+# one-corner sessions (0.183 ns earlier at the slow corner on ipm-c7), so the ECO adds this to the
+# inputs' -max delays (constraints/ipm_func.sdc).
+ECO_INPUT_MARGIN = 0.2
 export ECO_SPLIT_BUFFER = sg13g2_buf_8
 
 # routing
@@ -61,13 +76,14 @@ views: $(VIEW_FILES)
 
 # digest a stage's inputs
 # A stage depends on the digest of its inputs, which is rewritten only when their content
-# changes, so a touched but unchanged file rebuilds nothing.
+# changes, so a touched but unchanged file rebuilds nothing. Paths count from the build folder
+# and the checkout, so a copied build folder or a new checkout rebuilds nothing either.
 DIGESTS = $(IPM_BUILD)/digests
 BACKEND_COMMON = $(addprefix $(FLOW_DIR)/scripts/,load.tcl checks.tcl report.tcl repair.tcl rc.tcl route_setup.tcl) \
   $(FLOW_DIR)/config.mk $(FLOW_DIR)/backend.mk $(SDC_FILE)
 define digest
 	@mkdir -p $(dir $@)
-	@sha256sum $(sort $(filter-out backend-inputs,$^)) > $@.new
+	@sha256sum $(sort $(filter-out backend-inputs,$^)) | sed -e 's| $(abspath $(IPM_BUILD))/| |; s| $(IPM_BUILD)/| |; s| $(IPM_ROOT)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -104,7 +120,7 @@ $(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) &: $(DIGESTS)/route
 
 # repair what the extracted routing still misses
 $(IPM_BUILD)/5_eco.odb: $(DIGESTS)/eco
-	$(call stage,eco,$@,5_eco)
+	$(call stage,eco,$@,5_eco,FLOW_INPUT_MARGIN=$(ECO_INPUT_MARGIN))
 
 # fill and write the final database, DEF, netlist and GDS
 $(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.def $(IPM_BUILD)/6_final.v $(IPM_BUILD)/6_final.gds &: $(DIGESTS)/finish

@@ -48,10 +48,16 @@ clock_tree_synthesis {*}$balance -sink_clustering_enable -sink_clustering_size $
 
 # halve a clock net's loads until every part is small enough
 # Each part holds at most limit loads, and a part with a register among them spans at most span
-# um (half the perimeter of its box). Parts are cut at the median of their longer side.
-proc clock_groups {loads limit span} {
+# um (half the perimeter of its box). Parts are cut at the median of their longer side. The
+# driver's location, when given, counts in the first box: on ipm-c6 a leaf buffer stood 150 um
+# from its five registers, whose clock pins then saw 243 ps of slew at the typical corner.
+proc clock_groups {loads limit span {driver {}}} {
   set xs {}
   set ys {}
+  if {[llength $driver]} {
+    lappend xs [lindex $driver 0]
+    lappend ys [lindex $driver 1]
+  }
   set leaf 0
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
@@ -88,7 +94,7 @@ foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {$driver eq "NULL" || [llength $loads] < 2} continue
-  set groups [clock_groups $loads $cluster_size $::env(CTS_LEAF_SPAN)]
+  set groups [clock_groups $loads $cluster_size $::env(CTS_LEAF_SPAN) [[$driver getInst] getLocation]]
   if {[llength $groups] < 2} continue
   set master $::env(CTS_SINK_BUFFER)
   foreach group $groups {
@@ -100,7 +106,7 @@ foreach net [$block getNets] {
       set y [expr {$y + $load_y}]
     }
     set location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
-    set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set pins [lmap iterm $group {iterm_pin $iterm}]
     set inserted [insert_buffer -buffer_cell $master -load_pins $pins \
       -location $location -buffer_name clock_split_$count -net_name clock_split_$count]
     [[[sta::sta_to_db_inst $inserted] findITerm X] getNet] setSigType CLOCK
@@ -183,6 +189,237 @@ foreach corner $::env(CORNERS) {
   puts [format "Clock: mean arrival at the %s corner %.3f ns on clk, %.3f ns on axil_clk after %d delay cells" \
     $corner [mean_clock_arrival clk $corner] [mean_clock_arrival axil_clk $corner] $count]
 }
+
+# find the registers on port paths
+# A register is on a port path when its data comes from an input or its output reaches an
+# output through logic alone. Clock gates end the search, since their outputs are clocks. The
+# clock ports are left out, the resets, which are crossings timed with set_max_delay
+# -ignore_clock_latency, and scan_en and test_mode, which case analysis holds constant. The scan
+# ports stay: their chain ends are port registers in the functional mode too. On ipm-c6e this
+# found the 200 registers of clk and the 92 of axil_clk that sign-off counted.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || ([$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL")}]
+}
+proc port_registers {skip} {
+  set block [ord::get_db_block]
+  set registers {}
+  set seen {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && ![regexp $skip [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set registers [$inst getName] $inst
+      } elseif {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![regexp $skip [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
+      dict set registers [$inst getName] $inst
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# bring port registers to the mean arrival
+# The port budgets count from the mean clock arrival of all registers, and sign-off holds the
+# registers on port paths within 0.5 ns of it. Most registers sit behind a unit's clock gate and
+# its subtree, but the stream interfaces' control registers are clocked from the ungated trunk:
+# on ipm-c3 u_pyramid.u_input.start_ok was 1.03 ns early at the slow corner. Scan chain ends
+# deep in a gated unit can be late instead: on ipm-c7 u_projection.origin_w[8] was 0.56 ns
+# late. Arrivals are the late ones at the slow corner, and each clock's mean is taken in the
+# same measure over all its register clock pins.
+#
+# A group of late registers on one leaf net gets a buffer of its own, fed from the first net up
+# their branch that brings them to the mean, as long as that net has room under the fanout
+# limit. Each round then gives every leaf net's early port registers one more delay cell, until
+# all of them lie within PORT_SKEW_TARGET of the mean. The first cell of such a chain is a
+# buffer next to its registers, for their clock slew; delay cells go in at the chain's start
+# while a chain is more than PORT_DELAY_STEP short, buffers after that.
+proc clocked_pins {iterms} {
+  set found {}
+  foreach iterm $iterms {
+    set pin [iterm_pin $iterm]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] == 1} {
+      dict set found $clocks $iterm $pin
+    }
+  }
+  return $found
+}
+proc group_location {group} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $group {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x / double([llength $group])}]
+    set y [expr {$y + $load_y / double([llength $group])}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+# the first net up a register's branch whose arrival, plus one buffer, reaches the mean
+# The walk passes buffers only, so it stays behind the register's clock gate.
+proc earlier_net {iterm mean step} {
+  set net [$iterm getNet]
+  set chosen NULL
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$inst findITerm X] eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+    set loads [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+    if {$loads < 8} {
+      set chosen $net
+      if {[get_property [iterm_pin $input] arrival_max_rise] + $step <= $mean} break
+    }
+  }
+  return $chosen
+}
+set sinks {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [[$inst getMaster] findMTerm GCLK] eq "NULL" && [$clock_pin getNet] ne "NULL"} {
+    lappend sinks $clock_pin
+  }
+}
+set sink_pins [clocked_pins $sinks]
+set port_clock_pins {}
+foreach inst [port_registers {^(clk|axil_clk|rst_n|axil_rst_n|scan_en|test_mode)$}] {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    lappend port_clock_pins [$inst findITerm CLK]
+  }
+}
+set port_clock_pins [clocked_pins $port_clock_pins]
+set target $::env(PORT_SKEW_TARGET)
+set chains {}
+set count 0
+for {set round 0} {$round < 20} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  set deficits {}
+  set late {}
+  set late_means {}
+  set summary {}
+  foreach clock {clk axil_clk} {
+    set arrivals [lmap pin [dict values [dict get $sink_pins $clock]] {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set early_count 0
+    set late_count 0
+    dict for {iterm pin} [dict get $port_clock_pins $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      if {$arrival < $mean - $target} {
+        dict lappend early $driver [list $iterm $pin]
+        dict lappend deficits $driver [expr {$mean - $arrival}]
+        incr early_count
+      } elseif {$arrival > $mean + $target} {
+        dict lappend late $driver $iterm
+        dict set late_means $driver $mean
+        incr late_count
+      }
+    }
+    lappend summary [format "%s mean %.3f ns, %d early, %d late" $clock $mean $early_count $late_count]
+  }
+  puts "Clock: round $round, [join $summary {; }]"
+  set changed 0
+
+  # move late groups up their branch, once each
+  dict for {driver group} $late {
+    if {[dict exists $chains $driver]} continue
+    set net [earlier_net [lindex $group 0] [dict get $late_means $driver] $::env(PORT_DRIVER_STEP)]
+    if {$net eq "NULL"} continue
+    set pins [lmap iterm $group {iterm_pin $iterm}]
+    set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(PORT_DRIVER_CELL) -load_pins $pins \
+      -location [group_location $group] -buffer_name port_delay_$count -net_name port_delay_$count]]
+    [[$inserted findITerm X] getNet] setSigType CLOCK
+    set input [$inserted findITerm A]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $net
+    puts "Clock: [llength $group] late port registers behind [$driver getName] move up to [$net getName]"
+    dict set chains $inserted $inserted
+    # a leaf buffer left without loads goes
+    set old_loads [lmap load [$old_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set old_driver [$old_net getFirstOutput]
+    if {![llength $old_loads] && $old_driver ne "NULL" && [[$old_driver getInst] findITerm A] ne "NULL"} {
+      odb::dbInst_destroy [$old_driver getInst]
+      odb::dbNet_destroy $old_net
+    }
+    incr count
+    set changed 1
+  }
+
+  # delay early groups
+  dict for {driver group} $early {
+    set deficit [tcl::mathfunc::min {*}[dict get $deficits $driver]]
+    if {[dict exists $chains $driver]} {
+      # lengthen the chain at its start
+      set head [dict get $chains $driver]
+      set cell [expr {$deficit > $::env(PORT_DELAY_STEP) ? $::env(PORT_DELAY_CELL) : $::env(PORT_DRIVER_CELL)}]
+      set pins [list [iterm_pin [$head findITerm A]]]
+      lassign [$head getLocation] x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    } else {
+      # give the early registers a driver of their own
+      set cell $::env(PORT_DRIVER_CELL)
+      set pins [lmap entry $group {lindex $entry 1}]
+      set location [group_location [lmap entry $group {lindex $entry 0}]]
+    }
+    set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location $location -buffer_name port_delay_$count -net_name port_delay_$count]]
+    [[$inserted findITerm X] getNet] setSigType CLOCK
+    if {[dict exists $chains $driver]} {
+      dict set chains $driver $inserted
+    } else {
+      dict set chains $inserted $inserted
+    }
+    incr count
+    set changed 1
+  }
+  if {!$changed} break
+}
+puts "Clock: $count cells on the clocks of [dict size [dict get $port_clock_pins clk]] port registers of clk and [dict size [dict get $port_clock_pins axil_clk]] of axil_clk"
+detailed_placement
 
 # time the tree
 # The port budgets count from the registers' mean clock arrival, which exists only now.

@@ -127,7 +127,7 @@ foreach driver [violating_drivers] {
   incr split
 }
 puts "ECO: $split nets over their slew or capacitance limit split by a buffer"
-repair_setup
+repair_setup $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 # legalize new and resized cells alone

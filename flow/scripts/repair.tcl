@@ -4,8 +4,11 @@
 # On this kit the setup repair can string dozens of single-fanout rebuffer cells along one
 # path and then stop on it. Each string of three or more is removed and the repair runs again
 # without buffering, which leaves sizing and pin swaps to close what the string was for.
-proc repair_setup {} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+proc repair_setup {{margin {}}} {
+  if {$margin eq ""} {
+    set margin $::env(SETUP_SLACK_MARGIN)
+  }
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
   set strings [rebuffer_strings 3]
   if {![llength $strings]} {
     puts "Repair: no rebuffer strings"
@@ -13,7 +16,7 @@ proc repair_setup {} {
   }
   remove_buffers {*}$strings
   puts "Repair: [llength $strings] cells of rebuffer strings removed"
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering -verbose
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -verbose
 }
 
 # find rebuffer cells that drive exactly one other rebuffer cell, in strings of min_length or more
