@@ -6,7 +6,7 @@ BUILD := build
 SIGNOFF_CONFIG := signoff/ipm.toml
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench mutants coverage early signoff views clean
+.PHONY: all ci bench mutants coverage early signoff views final-image clean
 all: place
 
 -include model/model.mk
@@ -43,6 +43,12 @@ signoff: finish views
 	  $(MAKE) --no-print-directory -k OWN_STAGE=final grid-cycles x-check operand-check gated-flops power-ratio \
 	    scan-flush utilization final-floorplan ir-sources \
 	  && exit $$status
+
+# picture of the final layout, which runs/ipm_final.png is a copy of
+final-image: $(IPM_BUILD)/6_final.png
+$(IPM_BUILD)/6_final.png: $(IPM_BUILD)/6_final.odb $(FLOW_DIR)/scripts/layout_image.py
+	$(OPENROAD_STAGE) -python $(FLOW_DIR)/scripts/layout_image.py $< $@ > $(STAGE_LOGS)/6_final_image.log 2>&1 \
+	  || (tail -5 $(STAGE_LOGS)/6_final_image.log; rm -f $@; exit 1)
 
 clean:
 	rm -rf $(BUILD)/ipm $(BUILD)/signoff
