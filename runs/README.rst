@@ -107,6 +107,43 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - not run
      - not run
      - not read
+   * - ``ipm-c6``
+     - ec2a9e0, flow of 7919af3
+     - final (ECO, fill, GDS)
+     - -0.200
+     - -0.303
+     - +0.046
+     - 0
+     - 0 router markers
+     - 871,919
+   * - ``ipm-c6e``
+     - ec2a9e0, routing of ``ipm-c6``, ECO of 48ed99a
+     - whole sign-off
+     - -0.012
+     - -0.012
+     - +0.001 (fast)
+     - 0
+     - 0
+     - 871,870
+   * - ``ipm-c7``
+     - ec2a9e0, placement of ``ipm-c6``, tree of 531a251 without the
+       scan ports and late moves
+     - whole sign-off
+     - -0.013
+     - -0.013
+     - +0.023 (fast)
+     - 0
+     - 0
+     - 873,478
+   * - ``ipm-c8``
+     - ec2a9e0, placement of ``ipm-c6``, flow of 531a251
+     - whole sign-off, PASS
+     - +0.122
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0
+     - 879,812
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -119,3 +156,8 @@ runs. The records of the runs that decided something are:
 * ``whole-signoff.rst``: the first whole sign-off run, on ``route-r16``.
 * ``closure.rst``: the fixes of that run's misses, the clock-tree power
   trials and the unit clock gates (``ipm-c1`` to ``ipm-c6``).
+* ``frozen-signoff.rst``: the whole runs of the frozen RTL, the ECO's wire
+  estimate, the port-register clocks and the signed-off ``ipm-c8``.
+
+``signoff.csv`` is written by ``signoff run --record``; the committed one
+holds the figures of the whole run on ``ipm-c8`` made with commit fdf3d0a.

@@ -135,3 +135,6 @@ IR, LVS and DRC) passed every check, with 0 DRC violations from 862 KLayout
 rules, LVS of 190,317 instances, setup +0.132 ns and hold met at every
 corner, and IR drop 0.24% (VDD) and 0.23% (VSS) fed at the strap ends. Its
 only failures were the pending rows that no longer fail.
+
+The whole runs of the frozen RTL, from ``ipm-c6`` on, are recorded in
+``frozen-signoff.rst``.

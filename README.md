@@ -8,35 +8,45 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: not signed off.** The RTL is frozen at commit ec2a9e0. Its routed
-layout `ipm-c6` reached GDS with setup -0.200 ns at the slow corner by the flow's own extraction, and has not yet had a whole sign-off run. The layout `ipm-c3`,
-one RTL change earlier (before the unit clock gates), passed every check of
-its whole run except `clocks`, where registers on port paths sit up to
-1.03 ns from the mean clock arrival (limit 0.5 ns) and 13 clock pins see
-319 ps at the typical corner (limit 150 ps). Both follow from the clock
-tree that was made small for the idle-power target. Each miss is listed in
-`signoff/pending`; `runs/closure.rst` records the causes and fixes.
+**Status: signed off.** The RTL is frozen at commit ec2a9e0. Its routed
+layout `ipm-c8` (flow of commit 531a251) passed the whole `signoff` run in
+both modes at every corner with commit fdf3d0a: `SIGNOFF PASS ipm: 29
+passed`, with no pending item. The own scripts passed on the same layout.
+`runs/frozen-signoff.rst` records this run and the two before it.
 
-![Routed and filled layout of ipm-c6: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
+![Routed and filled layout of ipm-c8: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup -0.316 ns on 3 endpoints (TNS -0.895 ns) in `func` at the slow corner; hold met in both modes at every corner | whole `signoff` run on `route-r16` |
-| Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | bench `test=workload`, dfeb123 |
-| 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles`, dfeb123 |
-| Idle standard-cell power | at most 15% of full load | 9.0% (1.22 of 13.50 mW; estimate: placed netlist without a clock tree, estimated parasitics) | `make power-ratio` on `place-r16-b` |
-| 25% bursts | at most 40% of full load | 34.3% (4.63 mW; same estimate) | `make power-ratio` on `place-r16-b` |
-| Flops behind clock gates | at least 90% | 96.7% (5,713 of 5,910) | `make gated-flops` on the synthesis of `place-r16-b` |
-| Static IR drop | at most 3% per rail | 0.07% on VDD, 0.11% on VSS, fed over every TopMetal1 pin shape | whole `signoff` run on `route-r16` |
-| Starting utilization | 52% | 52.08% of the L core | `place-r16-b`, bcaa2d2 |
-| Planned size | about 31,000 cells | 40,868 cells without buffers (`RECIP_WIDTH` 16) | `place-r16-b`, bcaa2d2 |
-| Line and branch coverage | at least 90% each | 99.2% of lines, 98.2% of branches | `signoff --only coverage`, RTL of bcaa2d2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20) | `signoff --only bench,mutants`, 21c224b |
+Every figure below comes from the layout `ipm-c8` (RTL ec2a9e0, flow of
+531a251): the whole `signoff` run made with commit fdf3d0a
+(`build/signoff/ipm-c8`, figures in `runs/signoff.csv`), and the own scripts
+run on its final netlist and database with `OWN_STAGE=final` at the same
+commit.
 
-The run names are those of `runs/README.rst`. A figure marked as an estimate
-rests on a netlist before the clock tree or on estimated parasitics.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.122 ns (TNS 0) in `func` and +1.878 ns in `shift` at the slow corner; hold +0.022 ns at worst (fast corner, BEV output); every mode and corner met | `signoff` |
+| Port registers | within 0.5 ns of the mean clock arrival | 0.383 ns at worst (slow corner, `clk`), 0.290 ns on `axil_clk` | `signoff` |
+| Clock-pin slew, typical corner | at most 150 ps | 104.4 ps | `signoff` |
+| Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | `signoff` bench, `test=workload` |
+| 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles` |
+| Idle standard-cell power | at most 15% of full load | 5.6% (1.27 of 22.60 mW, typical corner, extracted parasitics) | `make power-ratio` |
+| 25% bursts | at most 40% of full load | 33.0% (7.46 mW) | `make power-ratio` |
+| Flops behind clock gates | at least 90% | 99.5% (5,918 of 5,945 in the final netlist) | `make gated-flops` |
+| Multiplier and filter operands in empty stages | hold still | no change in the workload, idle, burst and directed runs | `make operand-check` |
+| Power on the workload | reported | 33.06 mW (22.24 mW cells, 10.82 mW SRAMs) | `signoff` |
+| Static IR drop | at most 3% per rail | 0.219% on VDD, 0.217% on VSS, fed at the strap ends | `signoff` |
+| DRC and LVS | clean | 0 violations of 862 KLayout rules; LVS clean on 189,488 instances | `signoff` |
+| Starting utilization | 52% | 52.20% of the L core | `make utilization` |
+| Final utilization | reported | 57.34% of the L core | `make final-floorplan` |
+| Planned size | about 31,000 cells | 41,061 logic cells, 58,570 placed cells with buffers, clock tree and repair | `signoff` |
+| Scan chains | eight, seven on `clk` | 8 chains, longest 789 flops, every one shifts | `make scan-flush` |
+| Line and branch coverage | at least 90% each | 99.2% of lines, 98.9% of branches | `signoff` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), control 90% (18 of 20) | `signoff` |
+
+The run names are those of `runs/README.rst`. The surviving mutants and the
+reasons they survive are listed in `runs/frozen-signoff.rst`.
 
 ## Using the repository
 
@@ -52,7 +62,9 @@ sign-off and judges what the flow builds.
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the band ring and the gather (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
-| `make signoff` | the whole flow to GDS and the whole sign-off run |
+| `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off run and the own scripts on the final layout |
+| `make views` | the hand-off views of the final layout: LEF with the L outline, Liberty and SPEF of each corner (one corner a session), netlist, and the SDC of each mode |
+| `make final-image` | the picture of the final layout that `runs/ipm_final.png` copies |
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst` (ports and
 registers), `doc/integration.rst`, `doc/design_review.rst`. Runs are recorded
