@@ -219,7 +219,10 @@ equivalent:
   proved), that changes only the order of the arbiter's grants, and no test
   checks that order cycle by cycle.
 * 23 (all): ``program_step[1]`` inverted in the end-of-program compare of
-  ``ipm_projection_scale``. Not yet analysed.
+  ``ipm_projection_scale``. With ``STEPS`` = 41 the program then ends at
+  step 42 instead of 40, so two more right-end steps (``right_step`` 9 and
+  10) are decoded after the last one. The tests see no change; whether
+  those steps can alter a stored result was not analysed further.
 * 96 (control): ``u_projection.active_bank`` never reset. The projection's
   two coefficient banks are used in turn, so a wrong first bank after a
   reset in the middle of a frame may give the same output; no test resets
