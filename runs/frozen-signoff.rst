@@ -227,6 +227,10 @@ equivalent:
   two coefficient banks are used in turn, so a wrong first bank after a
   reset in the middle of a frame may give the same output; no test resets
   the block while the bank bit is 1 and then checks which bank is read.
-* 106 (control): ``ready_quiet`` inverted in the pixel input's wake term.
-  This changes when the unit's clock gate wakes; the tests see no change,
-  and whether a case exists where ``tready`` then waits is not proved.
+* 106 (control): ``ready_quiet`` inverted in the pixel input's wake term
+  ``s_axis_pix_tready != ready_quiet``. As the RTL reads, the inverted term
+  is true whenever ``tready`` has settled, so the unit's clock stays on at
+  rest and ``tready`` still follows; the function holds and only idle power
+  rises. The bench sees the ports alone, and ``make power-ratio`` was not
+  run on a mutated netlist, so nothing catches it; this reading is not
+  proved.
