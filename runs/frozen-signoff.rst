@@ -229,8 +229,9 @@ equivalent:
   the block while the bank bit is 1 and then checks which bank is read.
 * 106 (control): ``ready_quiet`` inverted in the pixel input's wake term
   ``s_axis_pix_tready != ready_quiet``. As the RTL reads, the inverted term
-  is true whenever ``tready`` has settled, so the unit's clock stays on at
-  rest and ``tready`` still follows; the function holds and only idle power
-  rises. The bench sees the ports alone, and ``make power-ratio`` was not
-  run on a mutated netlist, so nothing catches it; this reading is not
-  proved.
+  is true whenever ``tready`` has settled, so the unit stays clocked at
+  rest, which costs idle power that the bench cannot see. When
+  ``ready_quiet`` changes, the term turns false, and ``tready`` follows
+  only if another wake term holds. The tests see no change; whether a case
+  exists where ``tready`` then waits is not proved, and ``make power-ratio``
+  was not run on a mutated netlist.
