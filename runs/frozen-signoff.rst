@@ -235,3 +235,24 @@ equivalent:
   only if another wake term holds. The tests see no change; whether a case
   exists where ``tready`` then waits is not proved, and ``make power-ratio``
   was not run on a mutated netlist.
+
+Clean rebuild
+-------------
+
+``make signoff SIGNOFF_JOBS=12`` on a fresh clone of commit 3ec2475, with an
+empty build folder, rebuilt the layout from synthesis in about 90 minutes.
+Its final DEF and netlist were identical to those of ``ipm-c8``, and its
+flow figures matched to the last digit (setup +0.122 ns, hold +0.049 ns at
+the fast corner, 58,570 cells). Its whole run and own scripts gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ipm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   power-ratio: idle 5.6% of full load, limit 15%
+   power-ratio: burst25 33.0% of full load, limit 40%
+   gated-flops: 5918 of 5945 flops behind sg13g2_slgcp_1 (99.5%, limit 90%)
+   scan-flush: PASS (8 chains, longest 789 flops)
+   Feed points: signoff/ipm.toml matches build/ipm/6_final.odb
+
+The run without ``--record`` counts the record check as passed (30 against
+29 with ``--record``). The GDS differed from ``ipm-c8``'s only in its header.
