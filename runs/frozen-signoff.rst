@@ -254,5 +254,7 @@ the fast corner, 58,570 cells). Its whole run and own scripts gave:
    scan-flush: PASS (8 chains, longest 789 flops)
    Feed points: signoff/ipm.toml matches build/ipm/6_final.odb
 
-The run without ``--record`` counts the record check as passed (30 against
-29 with ``--record``). The GDS differed from ``ipm-c8``'s only in its header.
+This run was made without ``--record``; the tool then listed the record
+check among the passed ones, where the run with ``--record`` listed it as not
+applicable, hence 30 against 29. The GDS differed from ``ipm-c8``'s in its
+header, which holds the time of writing; the rest of it was not compared.
