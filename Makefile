@@ -16,6 +16,8 @@ all: place
 -include scripts/own.mk
 -include flow/backend.mk
 -include flow/ir.mk
+-include scripts/views.mk
+-include scripts/power.mk
 
 # Fast checks of every landing
 ci:

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 31,000 cells, ceiling at twice that
+# estimated size 31,000 cells, ceiling at twice that
 cells = 62000
 
 [limits]
@@ -74,3 +74,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 33000
+
+# L outline at 52% starting utilization of the frozen RTL: bounding box 2,642.4 x 1,761.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 4655000
