@@ -1,0 +1,186 @@
+# ipm power units
+
+sta::set_thread_count 1
+
+proc fail {message} {
+  puts "power-report: FAIL ($message)"
+  exit 1
+}
+
+# read the netlist
+set netlist $::env(POWER_DESIGN)
+set views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+if {[catch {
+  read_liberty $views/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty $views/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+  read_verilog $netlist
+  link_design ipm
+  read_sdc $::env(POWER_SDC)
+} message]} {
+  fail "$netlist does not read: $message"
+}
+puts "power-report: units of $netlist"
+
+# name the top-level units
+# A unit's own clock gate (u_pyramid_gate) counts with the unit.
+set unit_of_prefix {
+  u_pyramid u_pyramid
+  u_bank_arbiter u_bank_arbiter
+  u_projection u_projection
+  u_gather u_gather
+  u_filter u_filter
+  u_output u_output
+  u_regs u_regs
+  u_l0_bank u_l0_bank
+  u_mip_bank u_mip_bank
+  u_core_reset resets
+  u_axil_reset resets
+}
+
+# sort the cells by name
+set rows {}
+set how {}
+set open {}
+set counts {prefix 0 clock 0 buffer 0 logic 0}
+foreach inst [get_cells *] {
+  set name [get_name $inst]
+  if {[regexp {^(u_[A-Za-z0-9_]+?)(_gate)?([.\[]|$)} $name -> prefix]} {
+    if {![dict exists $unit_of_prefix $prefix]} {
+      fail "$name has the prefix $prefix, which is no unit of ipm"
+    }
+    dict set rows $name [dict get $unit_of_prefix $prefix]
+    dict set how $name prefix
+    dict incr counts prefix
+    continue
+  }
+
+  # Unprefixed cells whose every output is a clock are the clock tree and its delay buffers.
+  # Antenna diodes have no output and count with the repair cells.
+  set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+  set clock_cell [expr {[llength $outputs] > 0}]
+  foreach pin $outputs {
+    if {![sta::is_clock $pin]} {
+      set clock_cell 0
+    }
+  }
+  if {$clock_cell} {
+    dict set rows $name clock_tree
+    dict set how $name clock
+    dict incr counts clock
+  } elseif {[regexp {^_[0-9]+_$} $name]} {
+    dict set open $name {}
+    dict incr counts logic
+  } else {
+    dict set rows $name buffers
+    dict set how $name buffer
+    dict set open $name {}
+    dict incr counts buffer
+  }
+}
+puts [format "power-report: %d cells by prefix, %d clock tree, %d repair and port cells, %d unnamed logic" \
+  [dict get $counts prefix] [dict get $counts clock] [dict get $counts buffer] [dict get $counts logic]]
+
+# connect drivers and loads
+set macros {}
+foreach inst [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+  dict set macros [get_name $inst] 1
+}
+set loads {}
+set drivers {}
+foreach net [get_nets *] {
+  set sources {}
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set name [get_name [get_cells -of_objects $pin]]
+    if {[get_property $pin direction] eq "output"} {
+      lappend sources $name
+    } elseif {![dict exists $macros $name]} {
+      lappend sinks $name
+    }
+  }
+  foreach source $sources {
+    if {[dict exists $open $source]} {
+      dict lappend loads $source {*}$sinks
+    }
+  }
+  foreach sink $sinks {
+    if {[dict exists $open $sink]} {
+      dict lappend drivers $sink {*}$sources
+    }
+  }
+}
+
+# Each unnamed cell and repair buffer takes the unit that most of the cells it drives carry, so
+# logic counts with the registers it serves. SRAM macros take no part, because their wrapper
+# holds no logic of its own. A cell left over takes the unit of its drivers.
+set unit {}
+dict for {name prefix} $rows {
+  if {[dict get $how $name] eq "prefix"} {
+    dict set unit $name $prefix
+  }
+}
+proc vote {neighbours} {
+  global unit
+  set tally {}
+  foreach neighbour $neighbours {
+    if {[dict exists $unit $neighbour]} {
+      dict incr tally [dict get $unit $neighbour]
+    }
+  }
+  set best ""
+  set best_count 0
+  foreach candidate [lsort [dict keys $tally]] {
+    if {[dict get $tally $candidate] > $best_count} {
+      set best $candidate
+      set best_count [dict get $tally $candidate]
+    }
+  }
+  return $best
+}
+
+foreach {direction links} [list load $loads driver $drivers] {
+  for {set layer 1} {$layer <= 200} {incr layer} {
+    set found {}
+    dict for {name neighbours} $links {
+      if {[dict exists $unit $name]} {
+        continue
+      }
+      set choice [vote $neighbours]
+      if {$choice ne ""} {
+        dict set found $name $choice
+      }
+    }
+    if {[dict size $found] == 0} {
+      break
+    }
+    dict for {name choice} $found {
+      dict set unit $name $choice
+      if {![dict exists $rows $name]} {
+        dict set rows $name $choice
+        dict set how $name $direction
+      }
+    }
+  }
+}
+
+# leave the rest at top level
+dict for {name neighbours} $open {
+  if {![dict exists $rows $name]} {
+    dict set rows $name top_level
+    dict set how $name none
+  }
+}
+
+# write the table
+set table [open $::env(POWER_UNITS) w]
+puts $table "instance\trow\tfrom"
+set tally {}
+dict for {name row} $rows {
+  puts $table "$name\t$row\t[dict get $how $name]"
+  dict incr tally "[dict get $how $name]"
+}
+close $table
+dict for {method count} $tally {
+  puts [format "power-report: %6d cells placed in a row by %s" $count $method]
+}
+puts "power-report: units written to $::env(POWER_UNITS)"
