@@ -9,7 +9,7 @@ OWN_OPENROAD = openroad -exit -no_init -no_splash -threads 4
 OWN_STAGE ?=
 OWN_SETTINGS = IPM_BUILD=$(IPM_BUILD) OWN_STAGE=$(OWN_STAGE)
 
-.PHONY: power-ratio scan-flush gated-flops final-floorplan
+.PHONY: power-ratio scan-flush gated-flops final-floorplan clock-budget
 
 # standard-cell power at idle and in bursts against full load
 # POWER_NETLIST and POWER_SPEF name another design than the one that OWN_STAGE picks.
@@ -30,3 +30,17 @@ gated-flops:
 # The starting utilization is a floorplan figure, so make utilization still reads 2_floorplan.odb.
 final-floorplan:
 	CHECK_DATABASE=$(IPM_BUILD)/6_final.odb CHECK_STAGE=final $(OWN_OPENROAD) scripts/check_floorplan.tcl
+
+# clock insertion and the skew allowed between the clock pins, one corner a session
+# The typical corner takes the nominal extraction, which is the slow one with its 1.12 scale removed.
+BUDGET_SPEFS = $(IPM_BUILD)/parasitics/6_final
+clock-budget:
+	mkdir -p $(OWN_BUILD)/budget
+	sed '1,20s/^\*C_UNIT 1.12 PF$$/*C_UNIT 1 PF/' $(BUDGET_SPEFS)/slow.spef > $(OWN_BUILD)/budget/typ.spef
+	set -o pipefail; for corner in slow typ fast; do \
+	  spef=$(BUDGET_SPEFS)/$$corner.spef; [ $$corner = typ ] && spef=$(OWN_BUILD)/budget/typ.spef; \
+	  BUDGET_CORNER=$$corner BUDGET_DATABASE=$(IPM_BUILD)/6_final.odb BUDGET_SPEF=$$spef BUDGET_SDC=constraints/ipm_func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(OWN_OPENROAD) scripts/clock_budget.tcl 2>&1 \
+	    | tee $(OWN_BUILD)/budget/$$corner.log | grep '^clock-budget:' || exit 1; \
+	  grep -q '^clock-budget: PASS' $(OWN_BUILD)/budget/$$corner.log || exit 1; \
+	done
