@@ -160,6 +160,12 @@ every cycle.
      - a filtered cell, a frame end, or a beat in hand while ``tready`` is
        high or ``tvalid`` is low
 
+A unit's enable is 1 only for the conditions in its row. In a cycle in which
+none of them holds, the enable is 0, so a unit that waits for something
+outside it sees no clock edge. For example, the pixel input that waits with
+``tvalid`` low at the start of a line for ring room asks for no clock edge
+until ``tready``, ``start_ok`` or ``keep`` is about to change.
+
 ``s_axis_pix_tvalid`` enters the pyramid builder's enable through one OR,
 because it arrives 3.5 ns into the cycle and the unit gate's clock comes
 early in the tree. Eight scan
@@ -425,7 +431,10 @@ row by 64-bit addition. The per-row scale is
 
 The frame's setup (cofactors and the end-cell offsets ``(width - 1) h0``,
 ``(width - 1) h3`` and ``(width - 1) h6``) uses one shared sequential
-multiplier and takes at most 64 cycles.
+multiplier and takes at most 64 cycles. Its program has exactly 41 steps,
+eight byte steps for each of the four cofactors and three for each end-cell
+offset, so the multiplier runs for 41 cycles in every frame whatever the
+coefficients are.
 
 Order of work
 ~~~~~~~~~~~~~
@@ -435,6 +444,12 @@ of the frame before. It copies the waiting set into its active set, frees the
 waiting set, runs the setup, and then, for each row v, sends the end cells of
 row v + 1 into its pipeline ahead of the cells of row v. The first row's end
 cells go first on their own. A grid of width or height 0 produces no output.
+
+The window unit keeps each frame's first row, ``SRC_ROWS`` and ``BORDER`` for
+its checks in two frame banks, which alternate frames use, so that the cells
+of the frame before can still be checked while the next one starts. A core
+reset clears the bank select, so the first frame after a reset always goes to
+bank 1, whichever bank was in use when the reset came.
 
 Multiplier and filter operands are registers that load only when their stage
 holds a cell, and every pipeline stage has one clock gate, enabled by its
@@ -521,7 +536,12 @@ arrives two cycles after the fine quad. Both quads then load into the
 filter's quad register with the coarse quad, so the filter's operands change
 only in the cycle in which a cell becomes valid. The head of a builder queue that has waited four
 cycles counts as full, so every builder request is granted within six cycles
-however busy the gather keeps its bank.
+however busy the gather keeps its bank. A head that has waited fewer than
+four cycles, in a queue that is not full, never takes a bank that the gather
+wants. The pixel input holds at most three received words in the level 0
+queue and drops ``tready`` before a fourth, so while the gather asks for all
+four level 0 banks in every cycle, every level 0 word waits exactly four
+cycles and the builder takes at most four beats in five cycles.
 
 The capture register of each SRAM loads only in the cycle after a read of
 that SRAM. Builder reads use the same capture registers, which is safe

@@ -286,6 +286,14 @@ def third_frame_case():
     return case, ipm_model.FRAME_ERROR
 
 
+def level0_wait_case():
+    case = Case("level0_wait", "Every cell of a 4092x2 grid reads the same quad across a word boundary, so the gather asks for all four level 0 banks in every cycle while rows 4 to 31 are written.")
+    frame = parameters(affine(0, 0, 255.5, 0, 0, 0.5), 4092, 2, 32, 0xb1)
+    case.load(frame)
+    case.frame(noise_image(32, 95))
+    return case, 0
+
+
 class Draws:
     """Splitmix64 draws, so that the random cases repeat on every Python and NumPy."""
 
@@ -419,6 +427,7 @@ def cases():
     yield roll_case()
     yield src_rows_116_case()
     yield third_frame_case()
+    yield level0_wait_case()
     yield random_case()
     yield grid_case(), 0
 
@@ -460,6 +469,10 @@ def check(case, results):
         for level in range(3):
             require(any((result.projection.inside & (result.projection.lod >> 4 == level)).any() for result in results),
                     case, f"no cell at fine level {level}")
+    if name == "level0_wait":
+        projection = results[0].projection
+        require(projection.inside.all() and (projection.lod >> 4 == 0).all(), case, "a cell is outside or above fine level 0")
+        require(((projection.x >> 6) % 8 == 7).all(), case, "a quad does not straddle a word boundary")
     if name == "src_rows_116":
         clamped = 0
         for result in results:

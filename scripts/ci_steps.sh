@@ -34,6 +34,7 @@ step vectors make --no-print-directory vectors-check
 step model python3 model/test_model.py
 step bench signoff run signoff/ipm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 step x-check make --no-print-directory x-check
+step formal-rules make --no-print-directory formal-rules
 step grid-cycles make --no-print-directory grid-cycles
 step operand-check make --no-print-directory operand-check
 step place make --no-print-directory place

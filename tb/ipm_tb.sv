@@ -2280,17 +2280,46 @@ module ipm_tb;
     run_case("malformed", 0);
   endtask
 
+  // Input taken while the gather reads all four level 0 banks in every cycle
+  // Each level 0 word waits four cycles for its bank and the queue never fills with received words, so the
+  // builder takes at most four beats in five cycles. The margin covers the words already queued.
+  localparam int LEVEL0_WAIT_WINDOW = 2000;
+  localparam int LEVEL0_WAIT_LIMIT = 4 * LEVEL0_WAIT_WINDOW / 5 + 24;
+
+  task automatic check_level0_wait();
+    int first;
+    int taken;
+    wait (sink_enable && !sink_done && beats_received > 0);
+    first = beats_accepted;
+    repeat (LEVEL0_WAIT_WINDOW)
+      @(negedge clk);
+    taken = beats_accepted - first;
+    note($sformatf("level0_wait: %0d input beats taken in the %0d cycles after the first output beat (limit %0d)",
+                   taken, LEVEL0_WAIT_WINDOW, LEVEL0_WAIT_LIMIT));
+    if (source_done || frames_finished != 0)
+      fail("level0_wait: the input or the frame ended inside the measuring window");
+    if (taken > LEVEL0_WAIT_LIMIT)
+      fail($sformatf("level0_wait: %0d input beats taken in %0d cycles with every level 0 bank held, above %0d",
+                     taken, LEVEL0_WAIT_WINDOW, LEVEL0_WAIT_LIMIT));
+  endtask
+
   task automatic test_directed();
-    string names [7];
+    string names [8];
     names = '{"r3_first_rows", "r6_cross_level", "r7_sign_change", "roll", "src_rows_116", "third_frame",
-              "random_matrices"};
+              "level0_wait", "random_matrices"};
     watchdog_cycles = 4000000;
     foreach (names[i]) begin
       if (only_case != "" && only_case != names[i])
         continue;
       reset_block(10);
+      sink_clear();
       if (names[i] == "random_matrices")
         run_polled_case(names[i]);
+      else if (names[i] == "level0_wait")
+        fork
+          run_case(names[i], 0);
+          check_level0_wait();
+        join
       else
         run_case(names[i], 0);
     end

@@ -94,3 +94,30 @@ operand-check:
 	done; \
 	if [ $$verdict != 0 ]; then echo "tb: operand-check FAIL"; exit 1; fi; \
 	echo "tb: operand-check PASS"
+
+# Rule proofs on the units
+# Each task proves one rule of the specification on the RTL in FORMAL_RTL (rtl/ unless given), so the proofs
+# can also be run on a changed copy. A task passes only when sby ends with PASS. A failed or undecided proof,
+# a time-out or an error fails the target.
+FORMAL_RTL ?= $(TB_ROOT)/rtl
+FORMAL_BUILD ?= $(TB_BUILD)/formal
+FORMAL_TASKS ?= bank program rest
+
+.PHONY: formal-rules
+formal-rules:
+	@command -v sby > /dev/null || { echo "tb: sby is not installed"; exit 1; }
+	@mkdir -p $(FORMAL_BUILD)
+	@verdict=0; \
+	for task in $(FORMAL_TASKS); do \
+	  log=$(FORMAL_BUILD)/$$task.log; \
+	  echo "tb: proving $$task on $(FORMAL_RTL)"; \
+	  (cd $(TB_ROOT)/tb/formal && IPM_RTL=$(abspath $(FORMAL_RTL)) timeout 600 \
+	    sby -f -d $(abspath $(FORMAL_BUILD))/$$task ipm_rules.sby $$task) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E 'summary: (engine_0 \(|  failed assertion)|DONE' $$log | sed 's/^SBY [0-9:]* \[[^]]*\] /tb:   /'; \
+	  if [ $$status != 0 ] || ! grep -q 'DONE (PASS, rc=0)' $$log; then \
+	    echo "tb: $$task FAIL (exit $$status), see $$log"; verdict=1; \
+	  fi; \
+	done; \
+	if [ $$verdict != 0 ]; then echo "tb: formal-rules FAIL"; exit 1; fi; \
+	echo "tb: formal-rules PASS"
