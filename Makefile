@@ -43,7 +43,7 @@ signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(IPM_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ipm; \
 	  status=$$?; \
 	  $(MAKE) --no-print-directory -k OWN_STAGE=final grid-cycles x-check operand-check gated-flops power-ratio \
-	    scan-flush utilization final-floorplan ir-sources \
+	    power-report scan-flush utilization final-floorplan ir-sources clock-budget views-check \
 	  && exit $$status
 
 # picture of the final layout, which runs/ipm_final.png is a copy of

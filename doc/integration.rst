@@ -23,9 +23,43 @@ Clocks
 
 The block times the two clocks as one synchronous system and has no
 synchronizer between them. You must deliver ``axil_clk`` so that each of its
-rising edges coincides with a rising edge of ``clk`` at the block's pins,
-within the clock-tree skew that the block's timing model allows. In scan
+rising edges coincides with a rising edge of ``clk`` at the block's pins. The
+crossings between the two clocks allow ``axil_clk`` to arrive at most
+0.052 ns after and at most 0.352 ns before ``clk`` at the pins, which is the
+fast corner's bound and the tightest of the three. The late bound comes from
+hold into the AXI4-Lite read data registers, which ``clk`` launches. In scan
 shift both ports run at 40 ns.
+
+Each clock has its own tree inside the block, built from the pin. The
+insertion delays below run from the pin, driven by a ``sg13g2_buf_4`` as the
+port budgets assume, to the clock pins of every register and SRAM, with the
+5% late derate and the extracted parasitics of each corner. Balance your
+tree to the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min / mean / max
+     - ``axil_clk`` min / mean / max
+     - ``axil_clk`` may arrive
+   * - slow
+     - 1.280 / 3.608 / 4.807 ns
+     - 2.617 / 3.457 / 3.588 ns
+     - 0.945 ns before to 0.295 ns after ``clk``
+   * - typical
+     - 0.783 / 2.208 / 2.914 ns
+     - 1.612 / 2.130 / 2.212 ns
+     - 0.541 ns before to 0.160 ns after
+   * - fast
+     - 0.502 / 1.416 / 1.855 ns
+     - 1.074 / 1.415 / 1.464 ns
+     - 0.352 ns before to 0.052 ns after
+
+``make clock-budget`` computes this table from the final layout. The figures
+are from the layout ``ipm-c8``. The early end of ``clk`` belongs to
+registers on the free trunk near the root, such as the core reset
+synchronizers and the register block.
 
 Resets
 ------
@@ -34,7 +68,8 @@ Resets
 asynchronously. Each is released through the block's own synchronizers, so
 the chip need not synchronize them. Hold ``rst_n`` low for at least four
 ``clk`` cycles and ``axil_rst_n`` for at least four ``axil_clk`` cycles with
-the clocks running. The resets may be applied alone or together. After a core
+the clocks running. Inside the block each pin is timed to its synchronizers
+within one period of its own clock. The resets may be applied alone or together. After a core
 reset alone the DSP must write ``CTRL.COMMIT`` again, because the frame set is
 cleared.
 
@@ -62,26 +97,66 @@ within 32 bits over the grid, and must map grid rows in far-to-near order.
 Floorplan and pins
 ------------------
 
+The die is 2642.40 by 1761.48 um. The block's outline is an L, and the
+northeast notch (1056.96 by 880.74 um) lies outside it, so the chip's own
+cells, rows and wires may use the notch on every layer. Over the L the block
+uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. The
+LEF gives the outline as an ``OVERLAP`` polygon and blocks Metal1 to
+TopMetal1 with the same L-shaped polygon, so you may route over the block only
+on TopMetal2. The routed GDS holds nothing in the notch.
+
+Every signal pin is a 0.4 by 1.0 um rectangle on the outline. The table gives
+the centres from ``views/ipm.lef``, with x and y from the die's southwest
+corner.
+
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Side
-   * - Pixel input (``s_axis_pix_*``)
-     - the notch edges
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Range
+   * - ``s_axis_pix_*``
+     - 20
+     - notch west edge (x = 1585.44)
+     - Metal3
+     - y 913.92 to 1027.74
    * - ``clk``, ``rst_n``
-     - beside the inner corner of the notch
-   * - BEV output (``m_axis_bev_*``)
+     - 2
+     - notch west edge, beside the inner corner
+     - Metal3
+     - y 889.14 and 894.18
+   * - ``m_axis_bev_*``
+     - 36
      - west
-   * - AXI4-Lite, ``axil_clk``, ``axil_rst_n``, scan and test ports
+     - Metal3
+     - y 514.08 to 727.86
+   * - ``axil_clk``, ``axil_rst_n``
+     - 2
      - south
-
-The notch (40% of the width by half of the height, at the northeast corner)
-holds no cell, row, supply or wire of the block, and you can route over it
-only above TopMetal1. The block uses Metal1 to Metal5 for signals, Metal5 and
-TopMetal1 for its grid, and leaves TopMetal2 to the chip. ``VDD`` and ``VSS``
-are the block's TopMetal1 straps, and you must connect the chip grid to
-them.
+     - Metal2
+     - x 245.52 and 250.80
+   * - ``s_axil_*``
+     - 104
+     - south
+     - Metal2
+     - x 256.08 to 787.44
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - south
+     - Metal2
+     - x 792.72 and 798.00
+   * - ``scan_in``, ``scan_out``
+     - 16
+     - south
+     - Metal2
+     - x 802.80 to 880.56
+   * - ``VDD``, ``VSS``
+     - 34 and 35 straps
+     - see Supply
+     - TopMetal1
+     -
 
 Supply
 ------
@@ -98,8 +173,64 @@ block's IR drop is signed off with each strap fed at its two ends alone, so
 the figures below hold wherever your TopMetal2 straps cross the block.
 Further connections along a strap are allowed and can only lower the drop.
 
-On the sustained workload the block draws 42.6 mW at the typical corner
-(35.5 mA on each rail). Its static drop from the strap ends is:
+``make power-report`` gives the power of the final netlist with its extracted
+parasitics and the testbench's activity. The figures are in mW, from the
+layout ``ipm-c8``. Clock tree counts the clock buffers and the clock gates,
+and SRAM the eight macros as their Liberty models estimate them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Sequential
+     - Combinational
+     - Clock tree
+     - SRAM
+     - Total
+   * - Workload
+     - typical, 1.20 V, 25 C
+     - 8.55
+     - 4.98
+     - 9.08
+     - 10.89
+     - 33.49
+   * - Idle
+     - typical
+     - 0.12
+     - 0.02
+     - 1.13
+     - 0.01
+     - 1.28
+   * - 25% bursts
+     - typical
+     - 2.55
+     - 1.42
+     - 3.50
+     - 0.96
+     - 8.43
+   * - Workload
+     - slow, 1.08 V, 125 C
+     - 7.20
+     - 4.17
+     - 7.47
+     - 8.84
+     - 27.69
+   * - Workload
+     - fast, 1.32 V, -40 C
+     - 10.20
+     - 5.94
+     - 10.84
+     - 14.27
+     - 41.24
+
+Sign-off reads the same workload at the typical corner as 33.06 mW (22.24 mW
+in cells and 10.82 mW in the SRAMs). The difference comes from the cell
+Liberty revision that each reads and from the activity window, which is the
+whole run for sign-off and the steady frames for the report. Plan for the
+fast corner's 41.2 mW, about 31 mA on each rail at 1.32 V. With the workload's
+33.06 mW at the typical corner, sign-off finds this static drop from the
+strap ends:
 
 .. list-table::
    :header-rows: 1
@@ -108,19 +239,131 @@ On the sustained workload the block draws 42.6 mW at the typical corner
      - Worst drop
      - Where
    * - ``VDD``
-     - 3.94 mV (0.33%)
-     - west arm, about (1000, 780) um
+     - 2.63 mV (0.219%)
+     - about (1246, 862) um, below the notch's inner corner
    * - ``VSS``
-     - 3.66 mV (0.30%)
-     - west arm, about (1220, 1010) um
+     - 2.60 mV (0.217%)
+     - about (1246, 865) um
 
-The drop peaks halfway along the long straps of the west arm, at about the
-height of the notch edge. Your grid's drop up to the strap ends adds to these
-figures, so budget the two together.
+Your grid's drop up to the strap ends adds to these figures, so budget the
+two together.
 
-Deliverables
-------------
+Scan and test
+-------------
 
-``make views`` builds the hand-off views: GDS, LEF with the L outline,
-Liberty at the slow, typical and fast corners, the netlist, SPEF and the SDC
-of each mode.
+The block has eight scan chains of scan flip-flops, stitched by location.
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``axil_clk``. ``scan_in[n]``
+and ``scan_out[n]`` belong to chain n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 5
+     - ``clk``
+     - 789 each
+   * - 6
+     - ``clk``
+     - 787
+   * - 7
+     - ``axil_clk``
+     - 424
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 8.6956 ns and 17.3912 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns on both ports (25 MHz)
+
+In ``shift`` every clock gate is open through its scan enable and both reset
+synchronizers are bypassed, so each reset pin acts directly and must be held
+high while you shift. Both clock ports must run in step, as in ``func``. The
+chains do not invert, and ``make scan-flush`` shifts a pattern through every
+one on the final netlist. Tie ``scan_en`` and ``test_mode`` to 0 in the chip
+if you do not use scan, and note that the block's functional timing holds only
+with both at 0.
+
+The SRAMs' own test and timing pins are tied inside the block and are not
+reachable from the chip. Each macro's BIST port is held off (``A_BIST_EN``
+and its other BIST inputs at 0), ``A_DLY`` is tied to 1 as the macro's
+datasheet requires, and the bit mask ``A_BM`` is all ones, so every write
+stores a whole word. The SRAMs are therefore tested only through the block's
+functions, not by a memory BIST.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into the build
+folder, and the LEF, Liberty and SDC views are also committed under
+``views/``. Each committed view begins with a line naming ``make views``, and
+sign-off compares it with the one just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Abstract
+     - ``ipm.lef`` (committed)
+     - placement and routing of the chip. L outline, pins, obstructions
+   * - Timing models
+     - ``ipm_<corner>.lib``, ``_min.lib``, ``_ocv.lib`` and ``_ocv_min.lib``
+       for the slow, typ and fast corners (committed)
+     - chip timing, one corner a session
+   * - Constraints
+     - ``ipm_func.sdc``, ``ipm_shift.sdc`` (committed)
+     - the block's constraints as the timer read them on the final tree
+   * - Netlist
+     - ``ipm.v`` (build only)
+     - flat timing and gate-level simulation with the kit's cell models
+   * - Parasitics
+     - ``ipm_slow.spef``, ``ipm_typ.spef``, ``ipm_fast.spef`` (build only)
+     - flat timing of the netlist at each corner
+   * - Layout
+     - ``6_final.gds`` (build only)
+     - the chip's stream-out, DRC and LVS
+
+Load one corner of the timing models per session. With several corners
+loaded, the fast model picks up the slow corner's clock-to-output and hides
+hold misses. Each corner has four models with the same pins and arcs. Read
+``ipm_<corner>_ocv.lib`` with ``read_liberty -max`` and
+``ipm_<corner>_ocv_min.lib`` with ``read_liberty -min`` when you time with
+on-chip variation, and apply your usual derate. Their input check values
+already hold the block's internal 5% derate, and your derate reaches the
+clock-to-output arcs. Without on-chip variation, read ``ipm_<corner>.lib``
+and ``ipm_<corner>_min.lib`` the same way. The ``_min`` models carry the
+earliest clock-to-output, so output hold needs them.
+
+Every arc starts at the input of the ``sg13g2_buf_4`` that the port budgets
+assume on each input, and the block's insertion delay is folded into the
+arcs. Time the models with ideal edges at their pins and no driving cell,
+and load the outputs with your own wire and pins. The models' input pin
+capacitances include the 10 fF of wire that the port budgets assume. Bound
+``rst_n`` and ``axil_rst_n`` with ``set_max_delay -ignore_clock_latency``
+and no hold check, as the block's own constraints do.
+
+``make views-check`` holds the views to the floorplan and to the block's own
+timing. It reads the LEF in OpenROAD and checks the six-corner outline, the
+pins' sides, and the obstructions on Metal1 to TopMetal1 with none on
+TopMetal2 or over the notch. It then times each model in a wrapper with the
+specification's port budgets and compares the worst setup and hold slack of
+every port group with those of the block's netlist and parasitics at the same
+corner, with and without the derate. All 144 pairs lie within 20 ps on the
+views of ``ipm-c8``. Note that the input check values are set from the
+block's own port slacks when the models are written, so for inputs the check
+confirms that the values and the reference arrivals fit together rather than
+an independent extraction. ``runs/views.rst`` records the views and the
+check.

@@ -34,6 +34,19 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously from outside and released through its own two-flop synchronizer"
 
+# hand-off views, committed from make views
+[[rebuilt]]
+committed = "views/ipm.lef"
+built = "$layout/views/ipm.lef"
+
+[[rebuilt]]
+committed = "views/ipm_*.lib"
+built = "$layout/views/ipm_*.lib"
+
+[[rebuilt]]
+committed = "views/ipm_*.sdc"
+built = "$layout/views/ipm_*.sdc"
+
 [power]
 workload = "test=workload"
 # Generated from the final layout by make ir-sources (flow/scripts/ir_sources.py)
