@@ -57,7 +57,8 @@ tree to the mean.
      - 0.352 ns before to 0.052 ns after
 
 ``make clock-budget`` computes this table from the final layout. The figures
-are from the layout ``ipm-c8``. The early end of ``clk`` belongs to
+are from the release run ``rel-1.0`` (commit 82ff3c4), whose layout is
+identical to the signed-off ``ipm-c8``. The early end of ``clk`` belongs to
 registers on the free trunk near the root, such as the core reset
 synchronizers and the register block.
 
@@ -65,13 +66,13 @@ Resets
 ------
 
 ``rst_n`` and ``axil_rst_n`` are active low and may be asserted
-asynchronously. Each is released through the block's own synchronizers, so
-the chip need not synchronize them. Hold ``rst_n`` low for at least four
-``clk`` cycles and ``axil_rst_n`` for at least four ``axil_clk`` cycles with
-the clocks running. Inside the block each pin is timed to its synchronizers
-within one period of its own clock. The resets may be applied alone or together. After a core
-reset alone the DSP must write ``CTRL.COMMIT`` again, because the frame set is
-cleared.
+asynchronously. Each is released through the block's own synchronizers, so the
+chip need not synchronize them. Hold ``rst_n`` low for at least four ``clk``
+cycles and ``axil_rst_n`` for at least four ``axil_clk`` cycles with the
+clocks running. Inside the block each pin is timed to its synchronizers within
+one period of its own clock. The resets may be applied alone or together.
+After a core reset alone the DSP must write ``CTRL.COMMIT`` again, because the
+frame set is cleared.
 
 Camera input and source crop
 ----------------------------
@@ -175,8 +176,8 @@ Further connections along a strap are allowed and can only lower the drop.
 
 ``make power-report`` gives the power of the final netlist with its extracted
 parasitics and the testbench's activity. The figures are in mW, from the
-layout ``ipm-c8``. Clock tree counts the clock buffers and the clock gates,
-and SRAM the eight macros as their Liberty models estimate them.
+release run ``rel-1.0``. Clock tree counts the clock buffers and the clock
+gates, and SRAM the eight macros as their Liberty models estimate them.
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +225,13 @@ and SRAM the eight macros as their Liberty models estimate them.
      - 14.27
      - 41.24
 
-Sign-off reads the same workload at the typical corner as 33.06 mW (22.24 mW
-in cells and 10.82 mW in the SRAMs). The difference comes from the cell
-Liberty revision that each reads and from the activity window, which is the
-whole run for sign-off and the steady frames for the report. Plan for the
-fast corner's 41.2 mW, about 31 mA on each rail at 1.32 V. With the workload's
-33.06 mW at the typical corner, sign-off finds this static drop from the
-strap ends:
+The release run's sign-off reads the same workload at the typical corner as
+33.06 mW (22.24 mW in cells and 10.82 mW in the SRAMs). The difference comes
+from the cell Liberty revision that each reads and from the activity window,
+which is the whole run for sign-off and the steady frames for the report. Plan
+for the fast corner's 41.2 mW, about 31 mA on each rail at 1.32 V. With the
+workload's 33.06 mW at the typical corner, sign-off finds this static drop
+from the strap ends:
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +363,8 @@ TopMetal2 or over the notch. It then times each model in a wrapper with the
 specification's port budgets and compares the worst setup and hold slack of
 every port group with those of the block's netlist and parasitics at the same
 corner, with and without the derate. All 144 pairs lie within 20 ps on the
-views of ``ipm-c8``. Note that the input check values are set from the
-block's own port slacks when the models are written, so for inputs the check
-confirms that the values and the reference arrivals fit together rather than
-an independent extraction. ``runs/views.rst`` records the views and the
-check.
+views of the release run ``rel-1.0``. Note that the input check values are set
+from the block's own port slacks when the models are written, so for inputs
+the check confirms that the values and the reference arrivals fit together
+rather than an independent extraction. ``runs/views.rst`` records the views
+and the check.

@@ -144,6 +144,15 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 0
      - 0
      - 879,812
+   * - ``rel-1.0``
+     - 82ff3c4, clean checkout, layout identical to ``ipm-c8``
+     - whole sign-off and ``--release``, PASS
+     - +0.122
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0
+     - 879,812
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -158,6 +167,12 @@ runs. The records of the runs that decided something are:
   trials and the unit clock gates (``ipm-c1`` to ``ipm-c6``).
 * ``frozen-signoff.rst``: the whole runs of the frozen RTL, the ECO's wire
   estimate, the port-register clocks and the signed-off ``ipm-c8``.
+* ``views.rst``: the committed hand-off views, the timing models' fixes and
+  ``make views-check``.
+* ``power-report.rst``: the first run of ``make power-report``, on
+  ``ipm-c8``.
+* ``release-1.0.rst``: the release run ``rel-1.0`` of commit 82ff3c4.
 
 ``signoff.csv`` is written by ``signoff run --record``; the committed one
-holds the figures of the whole run on ``ipm-c8`` made with commit fdf3d0a.
+holds the figures of the whole run on ``ipm-c8`` made with commit fdf3d0a,
+which the release run ``rel-1.0`` matched within 2%.

@@ -8,21 +8,23 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: signed off.** The RTL is frozen at commit ec2a9e0. Its routed
-layout `ipm-c8` (flow of commit 531a251) passed the whole `signoff` run in
-both modes at every corner with commit fdf3d0a: `SIGNOFF PASS ipm: 29
-passed`, with no pending item. The own scripts passed on the same layout.
-`runs/frozen-signoff.rst` records this run and the two before it.
+**Status: released (1.0).** The RTL is frozen at commit ec2a9e0. Release
+1.0 is commit 82ff3c4: a clean checkout with an empty build folder rebuilt
+the layout with `make signoff`, identical to the signed-off `ipm-c8`, and
+both its whole `signoff` run and `signoff run --release` on the same build
+gave SIGNOFF PASS in both modes at every corner, with no pending item. The
+own scripts passed on the same layout. `runs/release-1.0.rst` records the
+release run, and `runs/frozen-signoff.rst` the runs before it.
 
 ![Routed and filled layout of ipm-c8: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
 ## Targets and measured results
 
-Every figure below comes from the layout `ipm-c8` (RTL ec2a9e0, flow of
-531a251): the whole `signoff` run made with commit fdf3d0a
-(`build/signoff/ipm-c8`, figures in `runs/signoff.csv`), and the own scripts
-run on its final netlist and database with `OWN_STAGE=final` at the same
-commit.
+Every figure below comes from the release run `rel-1.0` of commit 82ff3c4
+(layout identical to `ipm-c8`): the `--release` run and the whole `signoff`
+run of `make signoff` on a clean checkout, with figures within 2% of
+`runs/signoff.csv`, and the own scripts that `make signoff` ran on its final
+netlist and database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,10 +45,12 @@ commit.
 | Planned size | about 31,000 cells | 41,061 logic cells, 58,570 placed cells with buffers, clock tree and repair | `signoff` |
 | Scan chains | eight, seven on `clk` | 8 chains, longest 789 flops, every one shifts | `make scan-flush` |
 | Line and branch coverage | at least 90% each | 99.2% of lines, 98.9% of branches | `signoff` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), control 90% (18 of 20) | `signoff` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20); the three survivors break rules that `make formal-rules` proves | `signoff --release`, `make formal-rules` |
+| Outline | bounding box at most 4,655,000 um2 | 4,654,535 um2 (2642.4 by 1761.48 um) | `signoff --release` |
+| Hand-off views | rebuilt views equal the committed ones | 15 of 15 equal; 144 of 144 model port slacks within 20 ps of the block's | `signoff --release`, `make views-check` |
 
 The run names are those of `runs/README.rst`. The surviving mutants and the
-reasons they survive are listed in `runs/frozen-signoff.rst`.
+rules that catch them are listed in `runs/release-1.0.rst`.
 
 ## Using the repository
 
@@ -65,7 +69,42 @@ sign-off and judges what the flow builds.
 | `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off run and the own scripts on the final layout |
 | `make views` | the hand-off views of the final layout: LEF with the L outline, Liberty and SPEF of each corner (one corner a session), netlist, and the SDC of each mode |
 | `make final-image` | the picture of the final layout that `runs/ipm_final.png` copies |
+| `make views-check` | reads the committed LEF and times each committed model against the block's own port timing |
+| `make power-report` | power by run, corner, class and unit from the testbench's activity |
+| `make clock-budget` | clock insertion at each corner and the skew allowed between `clk` and `axil_clk` |
+| `make formal-rules` | proves the plan's rules on the setup program, the bank select and the pixel input's clock enable |
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst` (ports and
 registers), `doc/integration.rst`, `doc/design_review.rst`. Runs are recorded
 in `runs/`.
+
+## Release 1.0
+
+Release 1.0 is commit 82ff3c4, signed off by the release run `rel-1.0`
+described above. It hands off:
+
+| Item | Where |
+|---|---|
+| RTL, frozen at ec2a9e0 | `rtl/`, file list in `design.json` |
+| Constraints of each mode | `constraints/ipm_func.sdc`, `constraints/ipm_shift.sdc` |
+| LEF with the L outline | `views/ipm.lef` |
+| Timing models, four a corner at slow, typical and fast | `views/ipm_<corner>*.lib` |
+| Constraints as the timer read them on the final tree | `views/ipm_func.sdc`, `views/ipm_shift.sdc` |
+| GDS, netlist and SPEF of each corner | built by `make views` into `build/ipm/views` and `build/ipm` |
+| Integration notes, ports and registers | `doc/integration.rst`, `doc/interface.rst` |
+| Sign-off configuration and limits | `signoff/` |
+
+Still open at this release:
+
+* Mutants 23, 96 and 106 survive the sign-off bench because they change
+  nothing at the ports. `make formal-rules` proves the rules that they
+  break, with the clock gates modelled as open.
+* `axil_clk` must reach the block's pin no later than 0.052 ns after `clk`
+  (fast corner), which the chip's clock tree has to hold.
+* The timing models' input checks come from the block's own slacks, and
+  their output tables carry a 24 ps correction whose cause in the model
+  writer is not known. `runs/views.rst` gives the details.
+* The release run's DRC left out the kit's extra rules and density, as the
+  tool does for a release of over 10,000 cells; the whole run ran the extra
+  rules.
+
