@@ -255,3 +255,13 @@ include the 10 fF port load of the constraints (``clk`` 0.0793 pF, 0.0693 pF
 in the previous views), so a driver in the chip sees 10 fF more than the
 block presents. The check times the models only in
 OpenSTA, so another timer's reading of ``-min`` libraries was not tried.
+
+The models and the check find the register that the constraints take as
+each clock's reference through the variable in which the constraints'
+``at_mean_arrival`` procedure keeps its choice. A change in that procedure
+stops both with an error rather than a wrong value.
+
+This record was written on ``ipm-c8``. The release run ``rel-1.0`` rebuilt
+the same 15 views from a clean checkout, sign-off found them equal to the
+committed ones, and ``make views-check`` passed on them again
+(``runs/release-1.0.rst``).
