@@ -236,6 +236,10 @@ equivalent:
   exists where ``tready`` then waits is not proved, and ``make power-ratio``
   was not run on a mutated netlist.
 
+Release 1.0 settled each of these behaviours as a rule in the plan. The
+sign-off bench now catches mutant 12, and ``make formal-rules`` proves the
+rules that 23, 96 and 106 break (``runs/release-1.0.rst``).
+
 Clean rebuild
 -------------
 
