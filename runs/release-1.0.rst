@@ -22,7 +22,9 @@ kit and the open flow as installed:
 whole sign-off run into ``build/signoff/ipm`` and then the own scripts. The
 ``--release`` run read the same build. It was started once the views and the
 final database were written, while the whole run was still in its DRC, and
-finished first. The final DEF, netlist and database are byte-identical to
+finished first. A second ``--release`` run, started by the same script after
+``make signoff`` had ended, into ``build/signoff/release``, gave the same
+verdict. The final DEF, netlist and database are byte-identical to
 those of ``ipm-c8``, and the rebuilt views equal the committed ones.
 
 .. code-block:: text
