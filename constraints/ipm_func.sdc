@@ -12,6 +12,21 @@ create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_
 set_clock_uncertainty -setup 0.5218 [get_clocks axil_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
 
+# pin window between the clocks
+# The chip may deliver axil_clk up to 0.3 ns before or after clk at any corner, so every transfer
+# between the clocks carries 0.3 ns on top of its capture clock's uncertainty. Uncertainty between
+# the two clocks reaches those transfers alone. Source latency on axil_clk would also reach the
+# AXI4-Lite port budgets, which count from the same clock at both ends.
+#
+# Repaired to the flow's hold margin of 0.05 ns, these transfers kept only 0.020 ns at the fast
+# corner once routed in detail (ipm-c8 with the window added), so the flow sets
+# FLOW_CROSSING_MARGIN to repair them further. Sign-off reads 0.
+set crossing_margin [expr {[info exists ::env(FLOW_CROSSING_MARGIN)] ? $::env(FLOW_CROSSING_MARGIN) : 0.0}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup 0.8218
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -hold [expr {0.35 + $crossing_margin}]
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -setup 0.5609
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -hold [expr {0.35 + $crossing_margin}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

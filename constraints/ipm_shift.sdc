@@ -8,6 +8,15 @@ create_clock -name axil_clk -period 40.0 [get_ports axil_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks {clk axil_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk axil_clk}]
 
+# pin window between the clocks
+# The same 0.3 ns window as in functional mode, on top of the shift uncertainty.
+# FLOW_CROSSING_MARGIN is the flow's extra hold margin, as in functional mode.
+set crossing_margin [expr {[info exists ::env(FLOW_CROSSING_MARGIN)] ? $::env(FLOW_CROSSING_MARGIN) : 0.0}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup 1.5
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -hold [expr {0.35 + $crossing_margin}]
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -setup 1.5
+set_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -hold [expr {0.35 + $crossing_margin}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -60,7 +60,7 @@ puts [format "clock-budget: axil_clk mean insertion minus clk mean insertion %.3
   [expr {$insertion(axil_clk) - $insertion(clk)}]]
 
 # find the worst slack between the clocks
-proc worst {from to kind} {
+proc worst {from to kind label} {
   set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $kind \
     -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -69,23 +69,41 @@ proc worst {from to kind} {
   set path [lindex $paths 0]
   set slack [get_property $path slack]
   set endpoint [get_full_name [get_property $path endpoint]]
-  puts [format "clock-budget: %-4s %-8s to %-8s slack %.3f ns at %s" \
-    [expr {$kind eq "max" ? "setup" : "hold"}] $from $to $slack $endpoint]
+  puts [format "clock-budget: %-4s %-8s to %-8s slack %.3f ns %s, at %s" \
+    [expr {$kind eq "max" ? "setup" : "hold"}] $from $to $slack $label $endpoint]
   return $slack
 }
-set setup_to_register [worst clk axil_clk max]
-set hold_to_register [worst clk axil_clk min]
-set setup_to_core [worst axil_clk clk max]
-set hold_to_core [worst axil_clk clk min]
+set crossings {{clk axil_clk max} {clk axil_clk min} {axil_clk clk max} {axil_clk clk min}}
+foreach crossing $crossings {
+  set windowed($crossing) [worst {*}$crossing "across the window"]
+}
+
+# time the crossings at aligned pins
+# The constraints state the window as uncertainty between the two clocks. Without it, the slack of
+# each crossing is the skew that it can absorb, and it must exceed the windowed slack by exactly
+# the window, or the constraints do not state it.
+set required $::env(BUDGET_WINDOW)
+unset_clock_uncertainty -from [get_clocks clk] -to [get_clocks axil_clk] -setup -hold
+unset_clock_uncertainty -from [get_clocks axil_clk] -to [get_clocks clk] -setup -hold
+foreach crossing $crossings {
+  set aligned($crossing) [worst {*}$crossing "at aligned pins"]
+  if {abs($aligned($crossing) - $windowed($crossing) - $required) > 0.002} {
+    fail "the constraints do not put a window of $required ns on [join [lrange $crossing 0 1] { to }]"
+  }
+}
+lassign [lmap crossing $crossings {set aligned($crossing)}] \
+  setup_to_register hold_to_register setup_to_core hold_to_core
 
 # derive the skew allowed at the pins
 # axil_clk arriving later than clk at the pins by d gives paths into the register clock d more
 # setup and d less hold slack, and paths into the core clock the reverse.
 set late_limit [expr {min($hold_to_register, $setup_to_core)}]
 set early_limit [expr {min($setup_to_register, $hold_to_core)}]
-puts [format "clock-budget: axil_clk may arrive up to %.3f ns after and %.3f ns before clk at the pins" \
-  $late_limit $early_limit]
-if {$late_limit < 0 || $early_limit < 0} {
-  fail "a crossing between the clocks misses timing at these pin arrivals"
+puts [format "clock-budget: axil_clk may arrive up to %.3f ns before and %.3f ns after clk at the pins" \
+  $early_limit $late_limit]
+puts [format "clock-budget: window left beyond the required %.3f ns, %.3f ns early and %.3f ns late" \
+  $required [expr {$early_limit - $required}] [expr {$late_limit - $required}]]
+if {$late_limit < $required || $early_limit < $required} {
+  fail "the window is narrower than $required ns on one side"
 }
 puts "clock-budget: PASS"

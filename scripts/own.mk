@@ -31,16 +31,18 @@ gated-flops:
 final-floorplan:
 	CHECK_DATABASE=$(IPM_BUILD)/6_final.odb CHECK_STAGE=final $(OWN_OPENROAD) scripts/check_floorplan.tcl
 
-# clock insertion and the skew allowed between the clock pins, one corner a session
+# clock insertion and the window left between the clock pins, one corner a session
 # The typical corner takes the nominal extraction, which is the slow one with its 1.12 scale removed.
+# Every corner is reported before a miss fails the target.
 BUDGET_SPEFS = $(IPM_BUILD)/parasitics/6_final
+BUDGET_WINDOW = 0.3
 clock-budget:
 	mkdir -p $(OWN_BUILD)/budget
 	sed '1,20s/^\*C_UNIT 1.12 PF$$/*C_UNIT 1 PF/' $(BUDGET_SPEFS)/slow.spef > $(OWN_BUILD)/budget/typ.spef
-	set -o pipefail; for corner in slow typ fast; do \
+	set -o pipefail; status=0; for corner in slow typ fast; do \
 	  spef=$(BUDGET_SPEFS)/$$corner.spef; [ $$corner = typ ] && spef=$(OWN_BUILD)/budget/typ.spef; \
 	  BUDGET_CORNER=$$corner BUDGET_DATABASE=$(IPM_BUILD)/6_final.odb BUDGET_SPEF=$$spef BUDGET_SDC=constraints/ipm_func.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) $(OWN_OPENROAD) scripts/clock_budget.tcl 2>&1 \
-	    | tee $(OWN_BUILD)/budget/$$corner.log | grep '^clock-budget:' || exit 1; \
-	  grep -q '^clock-budget: PASS' $(OWN_BUILD)/budget/$$corner.log || exit 1; \
-	done
+	    BUDGET_WINDOW=$(BUDGET_WINDOW) PLATFORM_DIR=$(PLATFORM_DIR) $(OWN_OPENROAD) scripts/clock_budget.tcl 2>&1 \
+	    | tee $(OWN_BUILD)/budget/$$corner.log | grep '^clock-budget:' || status=1; \
+	  grep -q '^clock-budget: PASS' $(OWN_BUILD)/budget/$$corner.log || status=1; \
+	done; exit $$status
