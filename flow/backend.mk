@@ -32,6 +32,9 @@ export PORT_SKEW_TARGET = 0.3
 # timing repair
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
+# Transfers between clk and axil_clk are repaired this much above the hold margin, which they
+# lost in detailed routing on ipm-c8 (constraints/ipm_func.sdc).
+CROSSING_HOLD_MARGIN = 0.03
 # The ECO repairs setup to a wider margin than the earlier stages, for the difference between
 # the flow's extraction and sign-off's.
 export ECO_SETUP_MARGIN = 0.1
@@ -64,7 +67,8 @@ export VIEWS_RESULTS = $(VIEWS_BUILD)
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 VIEW_FILES = $(VIEWS_BUILD)/ipm.lef $(VIEWS_BUILD)/ipm.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_BUILD)/ipm_$(corner).lib \
-  $(VIEWS_BUILD)/ipm_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(VIEWS_BUILD)/ipm_$(mode).sdc)
+  $(VIEWS_BUILD)/ipm_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(VIEWS_BUILD)/ipm_$(mode).sdc) \
+  $(VIEWS_BUILD)/ipm_spares.csv
 
 .PHONY: cts route eco finish views backend-inputs
 
@@ -112,7 +116,7 @@ endef
 
 # build the clock trees and repair timing on them
 $(IPM_BUILD)/4_cts.odb: $(DIGESTS)/cts
-	$(call stage,cts,$@,4_cts)
+	$(call stage,cts,$@,4_cts,FLOW_CROSSING_MARGIN=$(CROSSING_HOLD_MARGIN))
 
 # route globally, judge the result and route in detail
 $(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) &: $(DIGESTS)/route
@@ -120,7 +124,7 @@ $(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) &: $(DIGESTS)/route
 
 # repair what the extracted routing still misses
 $(IPM_BUILD)/5_eco.odb: $(DIGESTS)/eco
-	$(call stage,eco,$@,5_eco,FLOW_INPUT_MARGIN=$(ECO_INPUT_MARGIN))
+	$(call stage,eco,$@,5_eco,FLOW_INPUT_MARGIN=$(ECO_INPUT_MARGIN) FLOW_CROSSING_MARGIN=$(CROSSING_HOLD_MARGIN))
 
 # fill and write the final database, DEF, netlist and GDS
 $(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.def $(IPM_BUILD)/6_final.v $(IPM_BUILD)/6_final.gds &: $(DIGESTS)/finish
@@ -142,3 +146,28 @@ $(VIEWS_BUILD)/ipm_%.sdc: $(DIGESTS)/views
 $(VIEWS_BUILD)/ipm.v: $(IPM_BUILD)/6_final.v
 	mkdir -p $(VIEWS_BUILD)
 	cp $< $@
+
+# list the spare cells for metal-only changes
+# The list fails when a spare was moved, resized or removed after placement.
+$(VIEWS_BUILD)/ipm_spares.csv: $(IPM_BUILD)/6_final.odb $(IPM_BUILD)/3_place.odb $(FLOW_DIR)/scripts/spares_list.tcl \
+  $(FLOW_DIR)/config.mk
+	mkdir -p $(VIEWS_BUILD) $(STAGE_LOGS)
+	SPARES_DATABASE=$< SPARES_REFERENCE=$(IPM_BUILD)/3_place.odb SPARES_LIST=$@ \
+	  $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/spares_list.tcl > $(STAGE_LOGS)/views_spares.log 2>&1 \
+	  || (tail -25 $(STAGE_LOGS)/views_spares.log; rm -f $@; exit 1)
+	grep "^Spares:" $(STAGE_LOGS)/views_spares.log
+
+# change connections of the final database in metal alone, into a build folder of its own
+# ECO_CHANGE names a Tcl file of eco_connect and eco_disconnect calls. Every base cell keeps
+# its master, place and orientation, so only the touched nets are routed again. The final
+# database is not a prerequisite, so that a change never starts the flow again.
+ECO_BUILD ?= $(IPM_BUILD)-eco
+.PHONY: eco-metal
+eco-metal:
+	@test -f $(IPM_BUILD)/6_final.odb || (echo "eco-metal: $(IPM_BUILD)/6_final.odb is missing"; exit 1)
+	@test -f "$(ECO_CHANGE)" || (echo "eco-metal: ECO_CHANGE must name a change file"; exit 1)
+	mkdir -p $(ECO_BUILD)/logs
+	ECO_BASE=$(IPM_BUILD) FLOW_RESULTS=$(ECO_BUILD) ECO_CHANGE=$(abspath $(ECO_CHANGE)) \
+	  $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/eco_metal.tcl > $(ECO_BUILD)/logs/eco_metal.log 2>&1 \
+	  || (tail -25 $(ECO_BUILD)/logs/eco_metal.log; rm -f $(ECO_BUILD)/6_final.*; exit 1)
+	grep -E "^(ECO|Report):" $(ECO_BUILD)/logs/eco_metal.log

@@ -66,3 +66,14 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_WIRE_LENGTH = 1000
 export OPENROAD_THREADS = 4
+
+# spare cells
+# Each entry is kind:cell, and the spares are named SPARE_PREFIX, the cluster's number and the kind.
+# A cluster centred in each square of the pitch lies within 141 um of every cell of its square, and
+# the inner corner stays free of clusters for SPARE_CORNER_KEEPOUT um each way.
+export SPARE_PREFIX = spare_
+export SPARE_PITCH = 200
+export SPARE_CORNER_KEEPOUT = 100
+export SPARE_CELLS = nand:sg13g2_nand2_2 nor:sg13g2_nor2_2 inverter:sg13g2_inv_2 strong_inverter:sg13g2_inv_4 \
+  and_or_invert:sg13g2_a21oi_2 mux:sg13g2_mux2_2 xor:sg13g2_xor2_1 buffer:sg13g2_buf_4 \
+  flop_0:sg13g2_sdfrbpq_1 flop_1:sg13g2_sdfrbpq_1

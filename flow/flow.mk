@@ -55,7 +55,7 @@ $(IPM_BUILD)/2_early_route.rpt: $(IPM_BUILD)/2_floorplan.odb $(FLOW_DIR)/scripts
 
 # place, stitch the chains and legalize
 $(IPM_BUILD)/3_place.odb: $(IPM_BUILD)/2_floorplan.odb $(IPM_BUILD)/2_early_route.rpt $(SDC_FILE) \
-  $(addprefix $(FLOW_DIR)/scripts/,place.tcl scan.tcl rc.tcl) $(STAGE_COMMON)
+  $(addprefix $(FLOW_DIR)/scripts/,place.tcl scan.tcl spares.tcl rc.tcl) $(STAGE_COMMON)
 	$(TIMED) $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/place.tcl > $(STAGE_LOGS)/3_place.log 2>&1 \
 	  || (tail -20 $(STAGE_LOGS)/3_place.log; exit 1)
 	grep -E "^(Macros|Supplies|Constraints|Scan|Placed):" $(STAGE_LOGS)/3_place.log

@@ -368,11 +368,21 @@ proc chain_loads {net} {
 
 # trace the scan chains
 # Each chain runs from scan_in[i] through scan flops to scan_out[i] on one clock, chains 0 to 6
-# on clk and chain 7 on axil_clk, and never ends on a synchronizer's first stage.
+# on clk and chain 7 on axil_clk, and never ends on a synchronizer's first stage. Spare flops
+# stay off the chains, so they are held apart and checked below.
+if {![info exists setting(SPARE_PREFIX)]} {
+  fail "setting SPARE_PREFIX is missing"
+  set setting(SPARE_PREFIX) spare_
+}
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    dict set scan_flops [$inst getName] 0
+    if {[string match $setting(SPARE_PREFIX)* [$inst getName]]} {
+      lappend spare_flops $inst
+    } else {
+      dict set scan_flops [$inst getName] 0
+    }
   }
 }
 set stitched 0
@@ -388,6 +398,10 @@ for {set index 0} {$index < $setting(SCAN_CHAINS)} {incr index} {
     }
     set next [lindex $loads 0]
     if {$next eq ""} break
+    if {![dict exists $scan_flops [$next getName]]} {
+      fail "chain $index reaches the spare flop [$next getName]"
+      break
+    }
     if {[dict get $scan_flops [$next getName]]} {
       fail "chain $index loops at [$next getName]"
       break
@@ -420,6 +434,20 @@ for {set index 0} {$index < $setting(SCAN_CHAINS)} {incr index} {
   }
   puts "Floorplan: chain $index has $length flops on $expected"
 }
+
+# keep the spare flops out of shift
+# Their scan enable and scan data must still come from tie cells.
+foreach inst $spare_flops {
+  foreach pin {SCE SCD} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+      fail "spare flop [$inst getName] takes $pin from [expr {$net eq {NULL} ? {no net} : [$net getName]}], not from a tie cell"
+    }
+  }
+}
+puts "Floorplan: [llength $spare_flops] spare flops off the chains"
+
 if {$stitched} {
   if {$stitched != $setting(SCAN_CHAINS)} {
     fail "$stitched chains, not $setting(SCAN_CHAINS)"

@@ -54,13 +54,42 @@ proc clock_source {pin} {
   return "logic"
 }
 
+# read the spare prefix
+set settings [file join [file dirname [info script]] .. flow config.mk]
+if {![file readable $settings]} {
+  fail "$settings is missing"
+}
+set source [open $settings]
+set text [read $source]
+close $source
+if {![regexp -line {^export SPARE_PREFIX\s*=\s*(\S+)} $text -> spare_prefix]} {
+  fail "no SPARE_PREFIX in $settings"
+}
+
 # sort every flop by what drives its clock
+# A spare flop whose output drives nothing is left out. It stays on the free clk so that a later
+# change can use it, and holds no state of the design. Once a change uses it, it counts.
 set counts [dict create gate 0 port 0 logic 0 open 0]
 set ungated {}
 set flops 0
+set spares 0
 foreach cell [all_registers -edge_triggered -cells] {
   if {[get_property [get_property $cell liberty_cell] is_memory]} {
     continue
+  }
+  if {[string match $spare_prefix* [get_full_name $cell]]} {
+    set loads 0
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set net [$pin net]
+      if {$net ne "NULL"} {
+        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net]]
+      }
+    }
+    if {!$loads} {
+      incr spares
+      continue
+    }
   }
   incr flops
   set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
@@ -79,7 +108,7 @@ if {$flops == 0} {
 }
 
 # report by unit and the share
-puts [format "gated-flops: %d flops, SRAM macros left out" $flops]
+puts [format "gated-flops: %d flops, SRAM macros and %d unused spare flops left out" $flops $spares]
 dict for {source count} $counts {
   puts [format "gated-flops:   clock from %-6s %6d" $source $count]
 }

@@ -133,10 +133,10 @@ report=$work/power_report.txt
   echo
   echo "Cells with a u_ prefix count with that unit, and unnamed logic with the unit of the cells"
   echo "it drives. The row resets holds u_core_reset and u_axil_reset, clock_tree the clock buffers"
-  echo "without a unit prefix, and buffers the repair and port buffers and antenna diodes. The class"
-  echo "table gives report_power's groups, and the unit tables add the cells in double precision,"
-  echo "so their totals can differ in the last digit. The cells column leaves out the SRAM macros,"
-  echo "as make power-ratio does."
+  echo "without a unit prefix, buffers the repair and port buffers and antenna diodes, and spares"
+  echo "the spare clusters with their tie cells. The class table gives report_power's groups, and"
+  echo "the unit tables add the cells in double precision, so their totals can differ in the last"
+  echo "digit. The cells column leaves out the SRAM macros, as make power-ratio does."
   echo
 
   echo "Annotation"
@@ -166,7 +166,7 @@ report=$work/power_report.txt
   echo
 
   units="u_pyramid u_bank_arbiter u_projection u_gather u_filter u_output u_regs u_l0_bank u_mip_bank resets
-    clock_tree buffers top_level"
+    clock_tree buffers spares top_level"
   echo "Power by unit (mW, every class)"
   printf "  %-15s" unit
   for session in $sessions; do
@@ -197,7 +197,7 @@ report=$work/power_report.txt
   echo "Cells per unit"
   awk -F'\t' 'NR > 1 { count[$2]++; how[$2 " " $3]++ }
     END {
-      split("u_pyramid u_bank_arbiter u_projection u_gather u_filter u_output u_regs u_l0_bank u_mip_bank resets clock_tree buffers top_level", order, " ")
+      split("u_pyramid u_bank_arbiter u_projection u_gather u_filter u_output u_regs u_l0_bank u_mip_bank resets clock_tree buffers spares top_level", order, " ")
       printf "  %-15s %9s %9s %9s %9s\n", "unit", "cells", "by name", "by loads", "by drivers"
       for (i = 1; i in order; i++) {
         unit = order[i]

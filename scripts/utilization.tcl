@@ -8,13 +8,15 @@ set tolerance [expr {[info exists ::env(CHECK_TOLERANCE)] ? $::env(CHECK_TOLERAN
 
 # read the target from the flow settings
 set target ""
+set spare_prefix ""
 set settings [open $root/flow/config.mk]
 foreach line [split [read $settings] "\n"] {
   regexp {^export CORE_UTILIZATION\s*=\s*(\S+)} $line -> target
+  regexp {^export SPARE_PREFIX\s*=\s*(\S+)} $line -> spare_prefix
 }
 close $settings
-if {$target eq ""} {
-  puts "FAIL: no CORE_UTILIZATION in flow/config.mk"
+if {$target eq "" || $spare_prefix eq ""} {
+  puts "FAIL: no CORE_UTILIZATION or SPARE_PREFIX in flow/config.mk"
   exit 1
 }
 
@@ -70,6 +72,50 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "Utilization: cells %.0f um2, macros %.0f um2, L core %.0f um2" $cell_area $macro_area $core_area]
 puts [format "Utilization: %.2f%% against %s%% +- %s" $utilization $target $tolerance]
+
+# report the spares beside it
+# The spare clusters are added at placement, after the floorplan that this figure describes, so
+# they are counted in SPARES_DATABASE when it is given, else in the newer of the final and the
+# placed database beside the floorplan. OWN_STAGE=final asks for the final one.
+set folder [file dirname $database]
+if {[info exists ::env(SPARES_DATABASE)]} {
+  set spares_database $::env(SPARES_DATABASE)
+} elseif {[info exists ::env(OWN_STAGE)] && $::env(OWN_STAGE) eq "final"} {
+  set spares_database $folder/6_final.odb
+} else {
+  set spares_database ""
+  foreach stage {3_place 6_final} {
+    if {[file exists $folder/$stage.odb] &&
+        ($spares_database eq "" || [file mtime $folder/$stage.odb] > [file mtime $spares_database])} {
+      set spares_database $folder/$stage.odb
+    }
+  }
+}
+if {$spares_database eq ""} {
+  puts "Utilization: no placed database in $folder, so the spares are not counted"
+} elseif {![file exists $spares_database]} {
+  puts "FAIL: $spares_database does not exist"
+  exit 1
+} else {
+  set placed [odb::dbDatabase_create]
+  odb::read_db $placed $spares_database
+  set spare_count {cells 0 ties 0 buffers 0}
+  set spare_area 0.0
+  foreach inst [[[$placed getChip] getBlock] getInsts] {
+    if {![string match $spare_prefix* [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} {
+      dict incr spare_count ties
+    } elseif {[$inst getName] eq "${spare_prefix}clock"} {
+      dict incr spare_count buffers
+    } else {
+      dict incr spare_count cells
+    }
+    set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  puts [format "Utilization: spares %d cells, %d tie cells and %d clock buffer, %.0f um2 (%.2f%% of the L core) in %s" \
+    {*}[dict values $spare_count] $spare_area [expr {100 * $spare_area / $core_area}] $spares_database]
+}
 if {abs($utilization - $target) > $tolerance} {
   puts "FAIL: utilization is off its target"
   exit 1

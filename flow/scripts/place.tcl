@@ -60,6 +60,9 @@ foreach macro [lmap name $macros {$block findInst $name}] {
 }
 puts "Capture: [llength $seeded] read capture flops seeded under their SRAM pins"
 
+# add the spare clusters
+source [file join [file dirname [info script]] spares.tcl]
+
 # place globally
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1

@@ -80,6 +80,9 @@ proc stitch_scan_chains {} {
   set core {}
   set register {}
   foreach inst [scan_flops] {
+    # Spare flops keep their tied scan inputs, so that a later change can use one without
+    # breaking a chain.
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
     if {[dict exists $register_flops [$inst getName]]} {
       lappend register $inst
     } else {

@@ -37,13 +37,32 @@ set unit_of_prefix {
   u_axil_reset resets
 }
 
+# read the spare prefix
+set settings [file join [file dirname [info script]] .. .. flow config.mk]
+if {![file readable $settings]} {
+  fail "$settings is missing"
+}
+set source [open $settings]
+set text [read $source]
+close $source
+if {![regexp -line {^export SPARE_PREFIX\s*=\s*(\S+)} $text -> spare_prefix]} {
+  fail "no SPARE_PREFIX in $settings"
+}
+
 # sort the cells by name
+# The spare clusters and their tie cells form a row of their own.
 set rows {}
 set how {}
 set open {}
 set counts {prefix 0 clock 0 buffer 0 logic 0}
 foreach inst [get_cells *] {
   set name [get_name $inst]
+  if {[string match $spare_prefix* $name]} {
+    dict set rows $name spares
+    dict set how $name prefix
+    dict incr counts prefix
+    continue
+  }
   if {[regexp {^(u_[A-Za-z0-9_]+?)(_gate)?([.\[]|$)} $name -> prefix]} {
     if {![dict exists $unit_of_prefix $prefix]} {
       fail "$name has the prefix $prefix, which is no unit of ipm"
