@@ -36,8 +36,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # lost in detailed routing on ipm-c8 (constraints/ipm_func.sdc).
 CROSSING_HOLD_MARGIN = 0.03
 # The ECO repairs setup to a wider margin than the earlier stages, for the difference between
-# the flow's extraction and sign-off's.
-export ECO_SETUP_MARGIN = 0.1
+# the flow's extraction and sign-off's and for the nets that it routes again. Its second round
+# on the first layout with spares repaired to 0.1 ns and signed off at 0.081 ns.
+export ECO_SETUP_MARGIN = 0.15
 # The flow's two-corner sessions time inputs against another reference register than sign-off's
 # one-corner sessions (0.183 ns earlier at the slow corner on ipm-c7), so the ECO adds this to the
 # inputs' -max delays (constraints/ipm_func.sdc).
@@ -74,7 +75,7 @@ VIEW_FILES = $(VIEWS_BUILD)/ipm.lef $(VIEWS_BUILD)/ipm.v $(foreach corner,$(VIEW
 
 cts: $(IPM_BUILD)/4_cts.odb
 route: $(IPM_BUILD)/5_route.odb
-eco: $(IPM_BUILD)/5_eco.odb
+eco: $(IPM_BUILD)/5_eco_2.odb
 finish: $(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.gds
 views: $(VIEW_FILES)
 
@@ -98,7 +99,10 @@ $(DIGESTS)/route: $(IPM_BUILD)/4_cts.odb $(FLOW_DIR)/scripts/route.tcl $(BACKEND
 ROUTE_SPEFS = $(foreach corner,$(CORNERS),$(IPM_BUILD)/parasitics/5_route/$(corner).spef)
 $(DIGESTS)/eco: $(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) $(FLOW_DIR)/scripts/eco.tcl $(BACKEND_COMMON) backend-inputs
 	$(digest)
-$(DIGESTS)/finish: $(IPM_BUILD)/5_eco.odb $(addprefix $(FLOW_DIR)/scripts/,finish.tcl stream_gds.py) \
+ECO_SPEFS = $(foreach corner,$(CORNERS),$(IPM_BUILD)/parasitics/5_eco/$(corner).spef)
+$(DIGESTS)/eco_2: $(IPM_BUILD)/5_eco.odb $(ECO_SPEFS) $(FLOW_DIR)/scripts/eco.tcl $(BACKEND_COMMON) backend-inputs
+	$(digest)
+$(DIGESTS)/finish: $(IPM_BUILD)/5_eco_2.odb $(addprefix $(FLOW_DIR)/scripts/,finish.tcl stream_gds.py) \
   $(BACKEND_COMMON) backend-inputs
 	$(digest)
 $(DIGESTS)/views: $(IPM_BUILD)/6_final.odb $(FLOW_DIR)/scripts/views.tcl $(BACKEND_COMMON) \
@@ -123,8 +127,17 @@ $(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) &: $(DIGESTS)/route
 	$(call stage,route,$(IPM_BUILD)/5_route.odb $(IPM_BUILD)/5_1_global_route.odb $(ROUTE_SPEFS),5_route)
 
 # repair what the extracted routing still misses
-$(IPM_BUILD)/5_eco.odb: $(DIGESTS)/eco
-	$(call stage,eco,$@,5_eco,FLOW_INPUT_MARGIN=$(ECO_INPUT_MARGIN) FLOW_CROSSING_MARGIN=$(CROSSING_HOLD_MARGIN))
+ECO_SETTINGS = FLOW_INPUT_MARGIN=$(ECO_INPUT_MARGIN) FLOW_CROSSING_MARGIN=$(CROSSING_HOLD_MARGIN)
+$(IPM_BUILD)/5_eco.odb $(ECO_SPEFS) &: $(DIGESTS)/eco
+	$(call stage,eco,$(IPM_BUILD)/5_eco.odb $(ECO_SPEFS),5_eco,ECO_FROM=5_route ECO_TO=5_eco $(ECO_SETTINGS))
+
+# repair again what the first round's routing missed
+# The first round times the nets that it changes from a placement estimate. On the first layout
+# with spares, its pin swaps on a clock-gate enable looked 0.10 ns positive and routed 0.24 ns
+# short, so a second round repairs on the extraction of the first. It writes the database
+# unchanged when nothing misses.
+$(IPM_BUILD)/5_eco_2.odb: $(DIGESTS)/eco_2
+	$(call stage,eco,$@,5_eco_2,ECO_FROM=5_eco ECO_TO=5_eco_2 $(ECO_SETTINGS))
 
 # fill and write the final database, DEF, netlist and GDS
 $(IPM_BUILD)/6_final.odb $(IPM_BUILD)/6_final.def $(IPM_BUILD)/6_final.v $(IPM_BUILD)/6_final.gds &: $(DIGESTS)/finish
@@ -137,6 +150,7 @@ $(VIEWS_BUILD)/ipm.lef: $(DIGESTS)/views
 
 $(VIEWS_BUILD)/ipm_%.lib $(VIEWS_BUILD)/ipm_%.spef: $(DIGESTS)/views
 	mkdir -p $(VIEWS_BUILD)
+	$(call stage,views,$(VIEWS_BUILD)/ipm_$*.spef $(VIEWS_BUILD)/ipm_$*_clock_edges.tcl,views_$*_edges,CORNERS=$* VIEW=edges)
 	$(call stage,views,$(VIEWS_BUILD)/ipm_$*.lib $(VIEWS_BUILD)/ipm_$*.spef,views_$*,CORNERS=$* VIEW=corner)
 
 $(VIEWS_BUILD)/ipm_%.sdc: $(DIGESTS)/views

@@ -7,7 +7,8 @@ cd "$root"
 views=${VIEWS_CHECK_DIR:-views}
 layout=${VIEWS_LAYOUT:-build/ipm}
 work=${VIEWS_WORK:-build/viewsck/check}
-sdc=constraints/ipm_func.sdc
+sdc=${VIEWS_SDC:-constraints/ipm_func.sdc}
+reference=${VIEWS_REFERENCE:-views/reference/ipm_abstract.txt}
 tolerance=0.020
 misses=0
 
@@ -32,7 +33,7 @@ for file in "$views/ipm.lef" "$views/ipm_slow.lib" "$views/ipm_typ.lib" "$views/
   "$views/ipm_slow_ocv.lib" "$views/ipm_typ_ocv.lib" "$views/ipm_fast_ocv.lib" \
   "$views/ipm_slow_ocv_min.lib" "$views/ipm_typ_ocv_min.lib" "$views/ipm_fast_ocv_min.lib" \
   "$layout/6_final.v" "$layout/parasitics/6_final/slow.spef" "$layout/parasitics/6_final/fast.spef" \
-  "$sdc" doc/plan.rst "$TECH_LEF" "$SC_LEF" $SLOW_LIB_FILES $TYP_LIB_FILES $FAST_LIB_FILES; do
+  "$sdc" "$reference" doc/plan.rst "$TECH_LEF" "$SC_LEF" $SLOW_LIB_FILES $TYP_LIB_FILES $FAST_LIB_FILES; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
 mkdir -p "$work"
@@ -49,7 +50,7 @@ read_log() {
 
 # check the abstract
 echo "views-check: reading $views/ipm.lef in OpenROAD"
-VIEWS_DIR=$views IPM_ROOT=$root openroad -exit -no_init -no_splash -threads 4 scripts/views_check_lef.tcl \
+VIEWS_DIR=$views VIEWS_REFERENCE=$reference IPM_ROOT=$root openroad -exit -no_init -no_splash -threads 4 scripts/views_check_lef.tcl \
   > "$work/lef.log" 2>&1
 status=$?
 grep -E "^(views-check|FAIL):" "$work/lef.log" | sed 's/^FAIL: /views-check: MISS /'

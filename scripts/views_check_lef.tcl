@@ -186,6 +186,66 @@ foreach mterm [$master getMTerms] {
 }
 puts "views-check: $count signal pins checked against their sides"
 
+# compare with the released abstract
+# A new release must drop in for the last one, so the size, the outline and every pin shape
+# must match the reference rows exactly.
+source [file join [file dirname [info script]] views_abstract.tcl]
+set reference_path $::env(VIEWS_REFERENCE)
+set source [open $reference_path]
+set lines [split [string trimright [read $source] \n] \n]
+close $source
+set release [lindex [regexp -inline {of release (\S+), commit} [lindex $lines 0]] 1]
+if {$release eq ""} {
+  puts "FAIL: $reference_path does not begin with its generator line"
+  exit 1
+}
+set built [abstract_rows $master]
+foreach kind {size outline} {
+  set expected [lsearch -inline -index 0 [lrange $lines 1 end] $kind]
+  set found [join [lsearch -inline -index 0 $built $kind] " "]
+  if {$expected eq ""} {
+    puts "FAIL: $reference_path has no $kind row"
+    exit 1
+  }
+  if {$found ne $expected} {
+    fail "$kind is \"[lrange $found 1 end]\", release $release has \"[lrange $expected 1 end]\""
+  }
+}
+set released {}
+foreach line [lrange $lines 1 end] {
+  switch -regexp -- $line {
+    {^(size|outline) } {}
+    {^pin \S+ \S+ \S+( [0-9.]+){4}$} { dict lappend released [lindex $line 1] [lrange $line 2 end] }
+    default {
+      puts "FAIL: $reference_path has an unknown row: $line"
+      exit 1
+    }
+  }
+}
+set shapes {}
+foreach row [lsearch -all -inline -index 0 $built pin] {
+  dict lappend shapes [lindex $row 1] [lrange $row 2 end]
+}
+set faults_before $faults
+dict for {name expected} $released {
+  if {![dict exists $shapes $name]} {
+    fail "pin $name of release $release is missing"
+  } elseif {[lsort [dict get $shapes $name]] ne [lsort $expected]} {
+    set moved [lmap shape [lsort [dict get $shapes $name]] {expr {$shape in $expected ? [continue] : $shape}}]
+    set was [lmap shape [lsort $expected] {expr {$shape in [dict get $shapes $name] ? [continue] : $shape}}]
+    fail "pin $name has [join $moved {, }] where release $release has [join $was {, }]"
+  }
+}
+dict for {name found} $shapes {
+  if {![dict exists $released $name]} {
+    fail "pin $name is not in release $release"
+  }
+}
+if {$faults == $faults_before} {
+  puts "views-check: outline and [dict size $shapes] pins ([llength [concat {*}[dict values $shapes]]] shapes) match\
+    release $release"
+}
+
 if {$faults} {
   puts "views-check: $faults misses in $views/ipm.lef"
   exit 1

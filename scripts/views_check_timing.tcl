@@ -81,6 +81,10 @@ if {$side eq "block"} {
     exit 1
   }
   set_propagated_clock [all_clocks]
+
+  # time the block from its pins
+  # A source latency on a clock is the chip's own timing, which the models leave out.
+  unset_clock_latency -source [all_clocks]
 }
 
 # find the clock arrival at the reference registers
@@ -99,8 +103,9 @@ proc reference_arrivals {} {
 }
 
 # constrain the model with the same budgets
-# The model's arcs start at the inputs of the port drivers, so its pins get ideal edges and no
-# driving cell.
+# The model's data arcs start at the inputs of the port drivers, so its data pins get ideal
+# edges and no driving cell. Its clock arcs start at the clock pins, which the chip's last
+# clock buffer drives, so the constraints' driver stands in for that buffer there.
 # The model times from its clock pin, so each budget is moved by the clock arrival at the block's
 # reference register, late for setup and early for hold, as OpenSTA takes a reference pin.
 proc constrain_model {} {
@@ -127,6 +132,7 @@ if {$side eq "model"} {
   set_clock_uncertainty -setup 0.5218 [get_clocks axil_clk]
   set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
   set_propagated_clock [all_clocks]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk axil_clk}]
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay

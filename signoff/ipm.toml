@@ -47,6 +47,10 @@ built = "$layout/views/ipm_*.lib"
 committed = "views/ipm_*.sdc"
 built = "$layout/views/ipm_*.sdc"
 
+[[rebuilt]]
+committed = "views/ipm_spares.csv"
+built = "$layout/views/ipm_spares.csv"
+
 [power]
 workload = "test=workload"
 # Generated from the final layout by make ir-sources (flow/scripts/ir_sources.py)

@@ -75,10 +75,48 @@ if {$view eq "lef"} {
   puts "Views: wrote $views/ipm.lef with the L outline on [expr {[llength $obstructions] / 2 - 1}] layers"
 }
 
-# write the parasitics and timing models of one corner
+# write the parasitics and the clock edges of one corner
+# The constraints drive the clock ports with sg13g2_buf_4. This session records the edge that
+# the driver gives each clock pin, which the timing model keeps once the driver is gone.
+if {$view eq "edges"} {
+  set corner [lindex $::env(CORNERS) 0]
+  if {[llength $::env(CORNERS)] != 1} {
+    puts "Error: the parasitics need one corner loaded, not $::env(CORNERS)"
+    exit 1
+  }
+  set ::clock_tree_built 1
+  suppress_message STA 1062
+  read_checked_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  extract_corners $views/spef_$corner
+  file rename -force $views/spef_$corner/$corner.spef $views/ipm_$corner.spef
+  file delete -force $views/spef_$corner
+  set edges [open $views/ipm_${corner}_clock_edges.tcl w]
+  foreach clock {clk axil_clk} {
+    foreach edge {rise fall} {
+      set slew [get_property [get_ports $clock] slew_max_$edge]
+      if {$slew eq "" || $slew <= 0} {
+        puts "Error: $clock has no $edge edge at the $corner corner"
+        exit 1
+      }
+      puts $edges [list dict set ::clock_edges $clock,$edge,port $slew]
+      foreach load [get_pins -of_objects [get_nets $clock] -filter "direction == input"] {
+        puts $edges [list dict set ::clock_edges $clock,$edge,[get_full_name $load] \
+          [get_property $load slew_max_$edge]]
+      }
+    }
+  }
+  close $edges
+  puts "Views: wrote ipm_$corner.spef and the clock edges of the $corner corner"
+}
+
+# write the timing models of one corner
 # Only this corner's Liberty is loaded, because with several the model takes clock-to-output
-# from the slowest one. The SDC's driving cells stay in, so every arc starts at the input of the
-# port's sg13g2_buf_4 and the model is timed with ideal edges at its pins.
+# from the slowest one. The data ports keep the constraints' sg13g2_buf_4, so their arcs start
+# at its input and the model is timed with ideal edges there. The clock ports lose theirs,
+# because the chip's own tree drives them and a driver in the model was counted into every
+# arc. They keep its edge, because the model's clock arcs are scalar in the input transition.
+# Written with ideal clock edges, they fell up to 78 ps short at the slow corner.
 if {$view eq "corner"} {
   set corner [lindex $::env(CORNERS) 0]
   if {[llength $::env(CORNERS)] != 1} {
@@ -87,11 +125,55 @@ if {$view eq "corner"} {
   }
   set ::clock_tree_built 1
   suppress_message STA 1062
-  read_checked_sdc $::env(SDC_FILE)
+  set source [open $::env(SDC_FILE)]
+  set text [read $source]
+  close $source
+  set driver {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]}
+  set first [string first $driver $text]
+  if {$first < 0 || $first != [string last $driver $text]} {
+    puts "Error: $::env(SDC_FILE) drives the inputs in another way than views.tcl expects"
+    exit 1
+  }
+  set text [string replace $text $first [expr {$first + [string length $driver] - 1}] \
+    {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]}]
+  set undriven $views/ipm_${corner}_undriven.sdc
+  set target [open $undriven w]
+  puts -nonewline $target $text
+  close $target
+  read_checked_sdc $undriven
+  file delete $undriven
+  set ::clock_edges {}
+  source $views/ipm_${corner}_clock_edges.tcl
   set_propagated_clock [all_clocks]
-  extract_corners $views/spef
-  file rename -force $views/spef/$corner.spef $views/ipm_$corner.spef
-  file delete $views/spef
+
+  # count every arc from the pins
+  # A source latency on a clock is the chip's own timing, so it is removed before anything is
+  # measured. Left in, a 0.3 ns window between the clocks stated that way moved the earliest
+  # AXI4-Lite outputs of the _min models by 0.6 ns.
+  unset_clock_latency -source [all_clocks]
+  read_spef $views/ipm_$corner.spef
+
+  # give each clock pin the driver's edge
+  # The transition at the pin is set so that the clock's loads inside the block see the edge
+  # that they saw behind the driver, which the port's wire shapes differently from a ramp.
+  foreach clock {clk axil_clk} {
+    set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+    foreach edge {rise fall} {
+      set transition [dict get $::clock_edges $clock,$edge,port]
+      for {set step 0} {$step < 8} {incr step} {
+        set_input_transition -$edge $transition [get_ports $clock]
+        set error 0.0
+        foreach load $loads {
+          set target [dict get $::clock_edges $clock,$edge,[get_full_name $load]]
+          set error [expr {$error + ($target - [get_property $load slew_max_$edge]) / [llength $loads]}]
+        }
+        if {abs($error) < 0.0005} break
+        set transition [expr {max(0.001, $transition + $error)}]
+      }
+      puts [format "Views: %s %s edge of %.4f ns at the pin, %.4f ns behind the driver, loads off by %+.4f ns" \
+        $clock $edge $transition [dict get $::clock_edges $clock,$edge,port] $error]
+    }
+  }
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
 
@@ -137,14 +219,10 @@ if {$view eq "corner"} {
     return $times
   }
 
-  # measure the block before and after the model is written
+  # measure the block with and without the derate
   # write_timing_model leaves out the derate, and each output gets its latest arrival alone.
-  # Once the model is written, the session also times the outputs a few tens of picoseconds
-  # early at the slow corner, and the model follows that timing, so every arc is moved by the
-  # change measured at its port.
   set derated [port_times]
   unset_timing_derate
-  set nominal [port_times]
   set model $views/ipm_$corner.lib
   write_timing_model -library_name ipm_$corner -cell_name ipm $model
   set written [port_times]
@@ -186,7 +264,7 @@ if {$view eq "corner"} {
     set text [string replace $text {*}$propagated $ideal]
   }
 
-  # move the model's arcs by the measured changes
+  # move the check values by the derate and the outputs to their earliest arrival
   proc shift_arcs {text checks outputs written checked timed output_delay} {
     foreach {port clock type} $checks {
       set pattern [string map [list PORT [regsub -all {[][]} $port {\\&}]] {\n    pin\("PORT"\) \{\n.*?\n    \}\n}]
@@ -236,9 +314,9 @@ if {$view eq "corner"} {
   # The _min models carry the earliest clock-to-output and are read with read_liberty -min.
   # The _ocv models carry the derate in their check values. A chip's own derate reaches the
   # clock-to-output arcs, so those stay nominal.
-  foreach {name checked output_delay} [list "" $nominal max _min $nominal min _ocv $derated max _ocv_min $derated min] {
+  foreach {name checked output_delay} [list "" $written max _min $written min _ocv $derated max _ocv_min $derated min] {
     set library ipm_$corner$name
-    set shifted [shift_arcs $text $checks $outputs $written $checked $nominal $output_delay]
+    set shifted [shift_arcs $text $checks $outputs $written $checked $written $output_delay]
     set target [open $views/$library.lib w]
     puts -nonewline $target [string map [list "library (ipm_$corner)" "library ($library)"] $shifted]
     close $target
