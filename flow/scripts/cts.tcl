@@ -59,10 +59,14 @@ proc clock_groups {loads limit span {driver {}}} {
     lappend ys [lindex $driver 1]
   }
   set leaf 0
+  set load_xs {}
+  set load_ys {}
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
+    lappend load_xs $x
+    lappend load_ys $y
     if {[[$iterm getInst] findITerm X] eq "NULL"} {
       set leaf 1
     }
@@ -71,6 +75,14 @@ proc clock_groups {loads limit span {driver {}}} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set wide [expr {$leaf && ($width + $height) > $span * $dbu}]
+  set box [list [tcl::mathfunc::min {*}$load_xs] [tcl::mathfunc::min {*}$load_ys] \
+    [tcl::mathfunc::max {*}$load_xs] [tcl::mathfunc::max {*}$load_ys]]
+  foreach macro $::macro_boxes {
+    if {$leaf && [lindex $box 0] < [lindex $macro 2] && [lindex $macro 0] < [lindex $box 2] &&
+        [lindex $box 1] < [lindex $macro 3] && [lindex $macro 1] < [lindex $box 3]} {
+      set wide 1
+    }
+  }
   if {[llength $loads] < 2 || ([llength $loads] <= $limit && !$wide)} {
     return [list $loads]
   }
@@ -86,8 +98,17 @@ proc clock_groups {loads limit span {driver {}}} {
 # The tree builder joins up to 16 branches at the root of some gated nets. It also gathers the
 # few registers clocked straight from clk into leaves up to a millimetre wide, whose clock pins
 # then see 0.4 ns of slew at the slow corner. Each part of such a net gets a leaf buffer at its
-# centre, which moves its sinks by one stage.
+# centre, which moves its sinks by one stage. A part whose registers lie on both sides of an
+# SRAM is halved too, because its centre falls on the SRAM. On the first layout with spares,
+# such a buffer was legalized into the channel below and drove a register 250 um away around
+# the SRAM, with 179 ps of slew at the typical corner.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue

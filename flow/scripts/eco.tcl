@@ -4,7 +4,9 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
-load_design $::env(FLOW_RESULTS)/5_route.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_design $::env(FLOW_RESULTS)/$from.odb
 set ::clock_tree_built 1
 suppress_message STA 1062
 read_checked_sdc $::env(SDC_FILE)
@@ -30,14 +32,16 @@ set reports $::env(FLOW_RESULTS)/reports
 # setup slack.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FLOW_RESULTS)/parasitics/5_route/$corner.spef
+  read_spef -corner $corner $::env(FLOW_RESULTS)/parasitics/$from/$corner.spef
 }
-set before [stage_report 5_eco_before]
+set before [stage_report ${to}_before]
 set violations [expr {[dict get $before max_slew_violations] + [dict get $before max_capacitance_violations] +
   [dict get $before max_fanout_violations]}]
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $violations == 0} {
   puts "ECO: the routed design meets timing and the electrical limits, nothing to repair"
-  write_db $::env(FLOW_RESULTS)/5_eco.odb
+  write_db $::env(FLOW_RESULTS)/$to.odb
+  file delete -force $::env(FLOW_RESULTS)/parasitics/$to
+  file copy $::env(FLOW_RESULTS)/parasitics/$from $::env(FLOW_RESULTS)/parasitics/$to
   exit 0
 }
 
@@ -179,10 +183,10 @@ regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
 
 # route the changed nets in detail
 set_thread_count $::env(ROUTE_THREADS)
-set route_arguments [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -output_drc $reports/5_eco_drc.rpt -verbose 1]
+set route_arguments [list -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -output_drc $reports/${to}_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 set rounds 0
-while {[check_antennas -report_file $reports/5_eco_antenna.rpt] && $rounds < $::env(ANTENNA_ROUNDS)} {
+while {[check_antennas -report_file $reports/${to}_antenna.rpt] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas $::env(ANTENNA_CELL) -iterations 1
   detailed_route {*}$route_arguments
   incr rounds
@@ -190,14 +194,14 @@ while {[check_antennas -report_file $reports/5_eco_antenna.rpt] && $rounds < $::
 set_thread_count $::env(OPENROAD_THREADS)
 global_connect
 set markers [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
-write_db $::env(FLOW_RESULTS)/5_eco.odb
+set antennas [check_antennas -report_file $reports/${to}_antenna.rpt]
+write_db $::env(FLOW_RESULTS)/$to.odb
 
 # report with extracted parasitics
-extract_corners $::env(FLOW_RESULTS)/parasitics/5_eco
-stage_report 5_eco [dict create overflow $overflow router_markers $markers antenna_violations $antennas \
+extract_corners $::env(FLOW_RESULTS)/parasitics/$to
+stage_report $to [dict create overflow $overflow router_markers $markers antenna_violations $antennas \
   nets_rerouted $cleared]
 if {$markers > 0} {
-  puts "Error: $markers router markers remain, see $reports/5_eco_drc.rpt"
+  puts "Error: $markers router markers remain, see $reports/${to}_drc.rpt"
   exit 1
 }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
-load_design $::env(FLOW_RESULTS)/5_eco.odb
+load_design $::env(FLOW_RESULTS)/5_eco_2.odb
 set ::clock_tree_built 1
 suppress_message STA 1062
 read_checked_sdc $::env(SDC_FILE)
