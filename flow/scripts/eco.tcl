@@ -131,7 +131,13 @@ foreach driver [violating_drivers] {
   incr split
 }
 puts "ECO: $split nets over their slew or capacitance limit split by a buffer"
-repair_setup $::env(ECO_SETUP_MARGIN)
+# The second round sizes and swaps pins only. Its buffering rebuilt nets from the global routes
+# of the first round, and on the release layout it stopped on one of them (RSZ-0074).
+if {$from eq "5_route"} {
+  repair_setup $::env(ECO_SETUP_MARGIN)
+} else {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 # legalize new and resized cells alone
