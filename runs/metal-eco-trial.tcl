@@ -4,7 +4,7 @@
 
 # find the register and the nearest spare inverter
 set block [ord::get_db_block]
-set register [$block findInst {u_regs.s_axil_rdata[0]$_DFF_PN0_}]
+set register [$block findInst {u_regs.s_axil_rdata\[0\]$_DFF_PN0_}]
 if {$register eq "NULL"} {
   puts "Error: the read data register is missing"
   exit 1
