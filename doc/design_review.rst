@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by reading alone, for
 failures in ordinary operation, at limits, on errors and at mode changes, and
-against its budgets. A second reading added cases 11 to 15. Each row gives the
+against its budgets. A second reading added cases 11 to 15, and the work
+on release 1.1 added cases 16 and 17. Each row gives the
 failing case, its severity, the fix now in :doc:`plan`, and the test or run
 that covers it. Bench runs are named by their plusargs and test vectors by
 their folder under ``tests/cases``.
@@ -123,3 +124,26 @@ their folder under ``tests/cases``.
      - A frame's first beat is accepted only when the waiting set is free;
        the held beat's ``tuser`` still ends the frame before it.
      - ``test=directed`` (``third_frame``)
+   * - 16
+     - The chip makes ``axil_clk`` by dividing ``clk`` in a flop, whose
+       clock-to-output alone moves by more than the 0.052 ns that release
+       1.0 allowed ``axil_clk`` to lag ``clk``, so no chip tree could hold
+       the read data's hold at every corner.
+     - high
+     - The constraints give every transfer between the two clocks 0.3 ns
+       more uncertainty for setup and hold, and hold repair puts delay on
+       the short transfers, so ``axil_clk`` may arrive from 0.3 ns before
+       to 0.3 ns after ``clk``.
+     - ``signoff`` (slack in both modes at every corner);
+       ``make clock-budget`` (window left at each corner)
+   * - 17
+     - A fix after tape-out needed new cells, so it could not be made in
+       metal alone.
+     - medium
+     - 58 clusters of spare gates and scan flops, inputs tied, fixed in
+       place before global placement within about 150 um of every logic
+       cell, listed in ``views/ipm_spares.csv``.
+     - ``signoff`` (every check, the list as a rebuilt view);
+       ``make final-floorplan`` (spare flops off the chains);
+       ``make eco-metal`` and ``signoff/ipm_metal_eco.toml`` (trial
+       change)

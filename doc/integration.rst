@@ -303,6 +303,47 @@ datasheet requires, and the bit mask ``A_BM`` is all ones, so every write
 stores a whole word. The SRAMs are therefore tested only through the block's
 functions, not by a memory BIST.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block holds 58 clusters of spare cells over the rows of both arms, so
+that a fix after tape-out can be made in the metal layers alone. Every logic
+cell outside the SRAM channels lies within about 150 um of a cluster. Each
+cluster holds ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``,
+``sg13g2_inv_4``, ``sg13g2_a21oi_2``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``,
+``sg13g2_buf_4`` and two ``sg13g2_sdfrbpq_1`` scan flops, with tie cells of
+its own. The 580 spares take 15,063 um2 with their tie cells.
+
+Every input of a spare is tied: ``RESET_B`` high, every other input low.
+Outputs are open. The spare flops take ``clk`` through their own buffer
+(``spare_clock``) and are timed like every other register on ``clk``, but
+belong to no scan chain, so their ``SCE`` stays tied low. Every spare is
+fixed in place from placement on, and the gates and tie cells also carry
+dont_touch. The flops and ``spare_clock`` do not, because the tree builder
+must connect them.
+
+``views/ipm_spares.csv`` lists every spare with its cell, location,
+orientation and state. ``make views`` writes it from the final layout and
+fails when a spare was moved, resized or removed after placement. To make a
+change, write a Tcl file of ``eco_connect INSTANCE PIN NET`` and
+``eco_disconnect INSTANCE PIN`` calls and run::
+
+   make eco-metal ECO_CHANGE=change.tcl ECO_BUILD=build/ipm-change
+
+The stage reads ``build/ipm/6_final.odb``, applies the calls, clears and
+routes only the touched nets, and writes the database, DEF, netlist and GDS
+into ``ECO_BUILD``. It fails when a cell would be added, moved or resized,
+or when the router leaves a marker or an antenna violation, since a diode
+would change the base layers. Then judge the result against the signed-off
+layout with::
+
+   signoff run signoff/ipm_metal_eco.toml --only frozen,routing,antenna,drc,lvs \
+     -D base=build/ipm -D layout=build/ipm-change --out build/signoff/change
+
+whose ``[frozen]`` section holds the ports, pins, outline, placement, clock
+tree and base layers to the signed-off layout. ``runs/metal-eco-trial.rst``
+records one such change.
+
 Views
 -----
 
@@ -348,18 +389,29 @@ clock-to-output arcs. Without on-chip variation, read ``ipm_<corner>.lib``
 and ``ipm_<corner>_min.lib`` the same way. The ``_min`` models carry the
 earliest clock-to-output, so output hold needs them.
 
-Every arc starts at the input of the ``sg13g2_buf_4`` that the port budgets
-assume on each input, and the block's insertion delay is folded into the
-arcs. Time the models with ideal edges at their pins and no driving cell,
-and load the outputs with your own wire and pins. The models' input pin
-capacitances include the 10 fF of wire that the port budgets assume. Bound
+The clock arcs start at the ``clk`` and ``axil_clk`` pins, which your clock
+tree drives, and the block's insertion delay is folded into them. They
+assume the edge that a ``sg13g2_buf_4`` gives the pins (about 0.13 ns rising
+on ``clk`` at the slow corner), and they are scalar in the input transition.
+Every data arc starts at the input of the ``sg13g2_buf_4`` that the port
+budgets assume on each data input, so time the data pins with ideal edges
+and no driving cell. Load the outputs with your own wire and pins. The input
+pin capacitances include the 10 fF of wire that the port budgets assume. Bound
 ``rst_n`` and ``axil_rst_n`` with ``set_max_delay -ignore_clock_latency``
 and no hold check, as the block's own constraints do.
 
-``make views-check`` holds the views to the floorplan and to the block's own
-timing. It reads the LEF in OpenROAD and checks the six-corner outline, the
-pins' sides, and the obstructions on Metal1 to TopMetal1 with none on
-TopMetal2 or over the notch. It then times each model in a wrapper with the
+Note that your timer drives the clock pins as a lumped capacitance (0.079 pF
+on ``clk``, the port's wire to the clock root included), which is slower than
+the same capacitance along the wire. Against the block's own timing behind a
+``sg13g2_buf_4``, the models' outputs then come up to 20 ps late at the slow
+corner, pessimistic for setup and optimistic for hold by that much.
+
+``make views-check`` holds the views to the floorplan, to release 1.0 and to
+the block's own timing. It reads the LEF in OpenROAD and checks the
+six-corner outline, the pins' sides, and the obstructions on Metal1 to
+TopMetal1 with none on TopMetal2 or over the notch. It fails when the
+outline or any pin's name, layer, side or rectangle differs from release
+1.0's LEF, whose abstract is kept in ``views/reference/ipm_abstract.txt``. It then times each model in a wrapper with the
 specification's port budgets and compares the worst setup and hold slack of
 every port group with those of the block's netlist and parasitics at the same
 corner, with and without the derate. All 144 pairs lie within 20 ps on the

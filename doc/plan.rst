@@ -830,6 +830,58 @@ straps, which are the block's supply pins. A macro grid crosses each SRAM's
 Metal4 supply pins with Metal5. Signals route on Metal2 to Metal5, and
 TopMetal2 is left to the chip.
 
+Spare cells
+-----------
+
+Spare cells let a fix after tape-out be made in the metal layers alone. The
+placement stage inserts them before global placement, in clusters over the
+rows of both arms, and fixes them in place, so no later stage moves or
+resizes them.
+
+Each arm is divided into squares no wider than 200 um, and a cluster is
+centred in each. A cluster is then at most 141 um from any cell of its
+square, so every logic cell has spares within about 150 um. At that distance
+the new wire adds about 26 fF, which an x2 gate drives with about 0.14 ns of
+transition at the slow corner. A cluster that lands on an SRAM, in a channel
+or within 100 um of the inner corner, where the read buses of both strips
+meet, moves to the nearest free place within 50 um or is left out. This
+leaves 58 clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - ``nand``, ``nor``
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+   * - ``inverter``, ``strong_inverter``
+     - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+   * - ``and_or_invert``
+     - ``sg13g2_a21oi_2``
+   * - ``mux``
+     - ``sg13g2_mux2_2``
+   * - ``xor``
+     - ``sg13g2_xor2_1``, the strongest in the kit
+   * - ``buffer``
+     - ``sg13g2_buf_4``
+   * - ``flop_0``, ``flop_1``
+     - ``sg13g2_sdfrbpq_1``, the design's scan flop
+
+A cluster is two rows high and 37.4 um wide, flops below and gates above.
+Every input is tied through the cluster's own tie cells, at most eight pins
+each: ``RESET_B`` high, and ``D``, ``SCD``, ``SCE`` and every gate input low.
+Outputs are left open. The cells are named ``spare_<cluster>_<kind>``, with
+clusters numbered from the southwest, column by column. The 580 spares are
+1.1% of the logic cells and take 15,063 um2 with their tie cells.
+
+The spare flops take ``clk`` through one buffer of their own,
+``spare_clock``, and get a subtree of their own. Hung directly on the port
+net, they joined the unit gates on the root and moved the mean arrival at the
+slow corner from 3.22 to 3.86 ns. They never join a scan chain. Gates and tie
+cells carry dont_touch. The flops and ``spare_clock`` do not, because the
+tree builder must reconnect them and stops on a dont_touch instance
+(ODB-0370).
+
 Clock tree
 ----------
 
@@ -912,6 +964,11 @@ Timing budgets
      - About 9 ns inside after 7.8 ns outside on 17.39 ns
    * - Scan
      - About 0.18 ns more on every slow-corner path
+   * - ``clk`` to ``axil_clk`` and back
+     - ``axil_clk`` may reach its pin from 0.3 ns before to 0.3 ns after
+       ``clk``, so every transfer between the clocks carries 0.3 ns more
+       uncertainty for setup and hold, and hold repair puts delay on the
+       short ones (read data into the AXI4-Lite registers)
 
 Placed timing at the slow corner with scan flops, clock gates, OCV and
 uncertainty must be within 5% of the period (-0.43 ns) before the flow goes
