@@ -22,19 +22,23 @@ Clocks
      - ``clk`` divided by two in the chip, edge-aligned with ``clk``
 
 The block times the two clocks as one synchronous system and has no
-synchronizer between them. You must deliver ``axil_clk`` so that each of its
-rising edges coincides with a rising edge of ``clk`` at the block's pins. The
-crossings between the two clocks allow ``axil_clk`` to arrive at most
-0.052 ns after and at most 0.352 ns before ``clk`` at the pins, which is the
-fast corner's bound and the tightest of the three. The late bound comes from
-hold into the AXI4-Lite read data registers, which ``clk`` launches. In scan
-shift both ports run at 40 ns.
+synchronizer between them. Each rising edge of ``axil_clk`` must coincide
+with a rising edge of ``clk``, and you may deliver it to the block's pin
+anywhere from 0.3 ns before to 0.3 ns after the ``clk`` edge, at every
+corner. This covers a divider flop in the chip whose clock-to-output moves
+between corners. The constraints state the window as 0.3 ns of uncertainty
+on every transfer between the two clocks, on top of the clock uncertainty,
+so sign-off times it in both modes at every corner. Transfers within one
+clock are not affected. In scan shift both ports run at 40 ns, with the same
+window.
 
 Each clock has its own tree inside the block, built from the pin. The
 insertion delays below run from the pin, driven by a ``sg13g2_buf_4`` as the
 port budgets assume, to the clock pins of every register and SRAM, with the
-5% late derate and the extracted parasitics of each corner. Balance your
-tree to the mean.
+5% late derate and the extracted parasitics of each corner. The ``clk``
+figures include the 116 spare flops. The last column gives the range of
+``axil_clk`` arrival that every transfer between the clocks still meets,
+which holds the required window with the margin shown.
 
 .. list-table::
    :header-rows: 1
@@ -44,21 +48,24 @@ tree to the mean.
      - ``axil_clk`` min / mean / max
      - ``axil_clk`` may arrive
    * - slow
-     - 1.280 / 3.608 / 4.807 ns
-     - 2.617 / 3.457 / 3.588 ns
-     - 0.945 ns before to 0.295 ns after ``clk``
+     - 1.244 / 3.561 / 4.772 ns
+     - 2.813 / 3.647 / 3.778 ns
+     - 1.407 ns before to 1.168 ns after ``clk``
    * - typical
-     - 0.783 / 2.208 / 2.914 ns
-     - 1.612 / 2.130 / 2.212 ns
-     - 0.541 ns before to 0.160 ns after
+     - 0.772 / 2.186 / 2.902 ns
+     - 1.731 / 2.245 / 2.326 ns
+     - 0.843 ns before to 0.692 ns after
    * - fast
-     - 0.502 / 1.416 / 1.855 ns
-     - 1.074 / 1.415 / 1.464 ns
-     - 0.352 ns before to 0.052 ns after
+     - 0.495 / 1.409 / 1.864 ns
+     - 1.151 / 1.488 / 1.537 ns
+     - 0.564 ns before to 0.413 ns after
 
-``make clock-budget`` computes this table from the final layout. The figures
-are from the release run ``rel-1.0`` (commit 82ff3c4), whose layout is
-identical to the signed-off ``ipm-c8``. The early end of ``clk`` belongs to
+``make clock-budget`` computes this table from the final layout and fails
+when either side of the range is narrower than 0.3 ns. The figures are from
+the release run ``rel-1.1``. The fast corner is the tightest, with 0.113 ns
+to spare late (hold from ``clk`` into the status register
+``u_regs.core_running``) and 0.264 ns early (hold from ``axil_clk`` into the
+frame parameters). The early end of ``clk`` belongs to
 registers on the free trunk near the root, such as the core reset
 synchronizers and the register block.
 

@@ -1,6 +1,9 @@
 Hand-off views of ipm-c8
 ========================
 
+This record covers the views of release 1.0. Those of release 1.1, written
+without a driver on the clock ports, are recorded in ``runs/views-1.1.rst``.
+
 The views in ``views/`` were written by ``make views`` from the final
 database of ``ipm-c8`` (``6_final.odb``, SHA-256 beginning ``c1dac5692f23``)
 with the checkout at cca9fdc and the ``views.tcl`` of this record. They were
