@@ -183,7 +183,7 @@ Further connections along a strap are allowed and can only lower the drop.
 
 ``make power-report`` gives the power of the final netlist with its extracted
 parasitics and the testbench's activity. The figures are in mW, from the
-release run ``rel-1.0``. Clock tree counts the clock buffers and the clock
+release build ``rel-1.1``. Clock tree counts the clock buffers and the clock
 gates, and SRAM the eight macros as their Liberty models estimate them.
 
 .. list-table::
@@ -198,47 +198,52 @@ gates, and SRAM the eight macros as their Liberty models estimate them.
      - Total
    * - Workload
      - typical, 1.20 V, 25 C
-     - 8.55
-     - 4.98
-     - 9.08
+     - 9.11
+     - 5.09
+     - 10.76
      - 10.89
-     - 33.49
+     - 35.85
    * - Idle
      - typical
-     - 0.12
+     - 0.70
      - 0.02
-     - 1.13
+     - 2.73
      - 0.01
-     - 1.28
+     - 3.45
    * - 25% bursts
      - typical
-     - 2.55
-     - 1.42
-     - 3.50
+     - 3.13
+     - 1.45
+     - 5.12
      - 0.96
-     - 8.43
+     - 10.66
    * - Workload
      - slow, 1.08 V, 125 C
-     - 7.20
-     - 4.17
-     - 7.47
+     - 7.66
+     - 4.27
+     - 8.86
      - 8.84
-     - 27.69
+     - 29.63
    * - Workload
      - fast, 1.32 V, -40 C
-     - 10.20
-     - 5.94
-     - 10.84
+     - 10.88
+     - 6.06
+     - 12.84
      - 14.27
-     - 41.24
+     - 44.05
 
-The release run's sign-off reads the same workload at the typical corner as
-33.06 mW (22.24 mW in cells and 10.82 mW in the SRAMs). The difference comes
+The spare flops and their clock buffer and subtree run at every ``clk``
+edge, idle included. At the typical corner the spare flops draw 0.60 mW, and
+the clock tree draws 1.50 mW more at idle than in release 1.0. The spares'
+subtree is the only branch added outside the unit clock gates, so most of
+that rise is likely its own, though it was not measured apart.
+
+The release build's sign-off reads the same workload at the typical corner as
+35.39 mW (24.57 mW in cells and 10.82 mW in the SRAMs). The difference comes
 from the cell Liberty revision that each reads and from the activity window,
 which is the whole run for sign-off and the steady frames for the report. Plan
-for the fast corner's 41.2 mW, about 31 mA on each rail at 1.32 V. With the
-workload's 33.06 mW at the typical corner, sign-off finds this static drop
-from the strap ends:
+for the fast corner's 44.0 mW. With the workload's 35.39 mW at the
+typical corner, sign-off finds this static drop from the strap ends:
 
 .. list-table::
    :header-rows: 1
@@ -247,11 +252,11 @@ from the strap ends:
      - Worst drop
      - Where
    * - ``VDD``
-     - 2.63 mV (0.219%)
-     - about (1246, 862) um, below the notch's inner corner
+     - 2.94 mV (0.245%)
+     - about (1264, 907) um, beside the notch's inner corner
    * - ``VSS``
-     - 2.60 mV (0.217%)
-     - about (1246, 865) um
+     - 2.85 mV (0.237%)
+     - about (1360, 918) um
 
 Your grid's drop up to the strap ends adds to these figures, so budget the
 two together.
@@ -374,7 +379,11 @@ sign-off compares it with the one just built.
      - chip timing, one corner a session
    * - Constraints
      - ``ipm_func.sdc``, ``ipm_shift.sdc`` (committed)
-     - the block's constraints as the timer read them on the final tree
+     - the block's constraints as the timer read them on the final tree,
+       with the window between the clocks
+   * - Spare list
+     - ``ipm_spares.csv`` (committed)
+     - metal-only changes: each spare's cell, location and state
    * - Netlist
      - ``ipm.v`` (build only)
      - flat timing and gate-level simulation with the kit's cell models
@@ -418,12 +427,14 @@ the block's own timing. It reads the LEF in OpenROAD and checks the
 six-corner outline, the pins' sides, and the obstructions on Metal1 to
 TopMetal1 with none on TopMetal2 or over the notch. It fails when the
 outline or any pin's name, layer, side or rectangle differs from release
-1.0's LEF, whose abstract is kept in ``views/reference/ipm_abstract.txt``. It then times each model in a wrapper with the
-specification's port budgets and compares the worst setup and hold slack of
-every port group with those of the block's netlist and parasitics at the same
-corner, with and without the derate. All 144 pairs lie within 20 ps on the
-views of the release run ``rel-1.0``. Note that the input check values are set
-from the block's own port slacks when the models are written, so for inputs
-the check confirms that the values and the reference arrivals fit together
-rather than an independent extraction. ``runs/views.rst`` records the views
-and the check.
+1.0's LEF, whose abstract is kept in ``views/reference/ipm_abstract.txt``.
+It then times each model in a wrapper with the specification's port budgets,
+with ``sg13g2_buf_4`` driving the clock pins, and compares the worst setup
+and hold slack of every port group with those of the block's netlist and
+parasitics at the same corner, with and without the derate. All 144 pairs
+lie within 20 ps on the views of the release build ``rel-1.1``, 18 ps at
+worst. Note that the input check values are set from the block's own port
+slacks when the models are written, so for inputs the check confirms that
+the values and the reference arrivals fit together rather than an
+independent extraction. ``runs/views-1.1.rst`` records the views and the
+check.

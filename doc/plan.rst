@@ -899,7 +899,8 @@ drive their enables, which every enable path must allow for.
 
 After the tree is built, nets that still drive more than eight sinks or
 span more than 300 um, their driver included, are split by a leaf buffer at
-the centre of each part. Each SRAM is then hung on the branch of its capture
+the centre of each part. A part whose registers lie on both sides of an SRAM
+is halved again, since its centre would fall on the SRAM. Each SRAM is then hung on the branch of its capture
 gate, so that its clock leads its capture registers, and ``axil_clk`` gets
 delay cells at its root until its registers' mean clock arrival matches that
 of ``clk``.
@@ -931,7 +932,11 @@ it changes from a placement estimate, raises every buffer that its repair adds
 to ``sg13g2_buf_8``, and splits any net still over its slew or capacitance
 limit with one ``sg13g2_buf_8`` a quarter of the way from its driver to its
 loads, because the repair cannot rebuild a net's tree from extracted
-parasitics.
+parasitics. A second ECO round repairs on the first round's extraction with
+sizing and pin swaps alone, because its buffering stopped on nets that the
+first round had routed again (RSZ-0074). Both rounds aim setup at 0.15 ns,
+and transfers between ``clk`` and ``axil_clk`` at 0.03 ns above the hold
+margin.
 
 Timing budgets
 --------------

@@ -153,6 +153,34 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 0
      - 0
      - 879,812
+   * - ``dev-1.1``
+     - 576712c, clean clone (window and spares, one ECO round)
+     - whole sign-off, FAIL on setup and clock-pin slew
+     - -0.240
+     - -0.240
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 897,892
+   * - ``dev-eco2``
+     - ``dev-1.1`` with the second ECO round and finishing of b87ad02
+     - sign-off timing, FAIL on clock-pin slew only
+     - +0.081
+     - 0
+     - +0.050 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - ``rel-1.1``
+     - b87ad02 from an empty build folder, continued at c996640; signed off
+       at c0657dc
+     - whole sign-off, ``--record`` and ``--release``, PASS
+     - +0.064
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 897,796
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -172,7 +200,14 @@ runs. The records of the runs that decided something are:
 * ``power-report.rst``: the first run of ``make power-report``, on
   ``ipm-c8``.
 * ``release-1.0.rst``: the release run ``rel-1.0`` of commit 82ff3c4.
+* ``views-1.1.rst``: the release 1.1 views, the timing models without a
+  clock driver and the LEF compare with release 1.0.
+* ``metal-eco-trial.rst``: one metal-only change with a spare inverter, on
+  ``dev-eco2``.
+* ``release-1.1.rst``: the release build ``rel-1.1`` and what moved its
+  figures.
 
 ``signoff.csv`` is written by ``signoff run --record``; the committed one
-holds the figures of the whole run on ``ipm-c8`` made with commit fdf3d0a,
-which the release run ``rel-1.0`` matched within 2%.
+holds the figures of the ``--record`` run on the ``rel-1.1`` build at
+bbff9cf, which the whole run and the ``--release`` run at c0657dc matched
+within 2%.

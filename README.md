@@ -8,49 +8,52 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: released (1.0).** The RTL is frozen at commit ec2a9e0. Release
-1.0 is commit 82ff3c4: a clean checkout with an empty build folder rebuilt
-the layout with `make signoff`, identical to the signed-off `ipm-c8`, and
-both its whole `signoff` run and `signoff run --release` on the same build
-gave SIGNOFF PASS in both modes at every corner, with no pending item. The
-own scripts passed on the same layout. `runs/release-1.0.rst` records the
-release run, and `runs/frozen-signoff.rst` the runs before it.
+**Status: released (1.1).** The RTL is frozen at commit ec2a9e0. Release
+1.1 is commit c0657dc, a drop-in for release 1.0 (commit 82ff3c4) with the
+same outline, pins and port budgets. It lets `axil_clk` arrive up to 0.3 ns
+either side of `clk`, adds spare cells for metal-only changes, and writes the
+timing models without a driver on the clock ports. Its release build gave
+SIGNOFF PASS in the whole run and with `--release`, in both modes at every
+corner, and the own scripts passed. `runs/release-1.1.rst` records the build
+and what stays open, and `runs/release-1.0.rst` the previous release.
 
-![Routed and filled layout of ipm-c8: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
+![Routed and filled layout of release 1.1: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
 ## Targets and measured results
 
-Every figure below comes from the release run `rel-1.0` of commit 82ff3c4
-(layout identical to `ipm-c8`): the `--release` run and the whole `signoff`
-run of `make signoff` on a clean checkout, with figures within 2% of
-`runs/signoff.csv`, and the own scripts that `make signoff` ran on its final
-netlist and database.
+Every figure below comes from the release build `rel-1.1` of commit c0657dc:
+the whole `signoff` run of `make signoff`, which matched the recorded
+`runs/signoff.csv` (from the `--record` run on the same build), the
+`--release` run, and the own scripts that `make signoff` ran on the final
+netlist and database. The figures of release 1.0 are in `runs/release-1.0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.122 ns (TNS 0) in `func` and +1.878 ns in `shift` at the slow corner; hold +0.022 ns at worst (fast corner, BEV output); every mode and corner met | `signoff` |
-| Port registers | within 0.5 ns of the mean clock arrival | 0.383 ns at worst (slow corner, `clk`), 0.290 ns on `axil_clk` | `signoff` |
-| Clock-pin slew, typical corner | at most 150 ps | 104.4 ps | `signoff` |
+| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.064 ns (TNS 0) in `func` and +1.717 ns in `shift` at the slow corner; hold +0.051 ns at worst (fast corner); every mode and corner met | `signoff` |
+| `clk` to `axil_clk` window | `axil_clk` from 0.3 ns before to 0.3 ns after `clk` at every corner | met in both modes at every corner; at the fast corner 0.264 ns to spare early and 0.113 ns late | `signoff`, `make clock-budget` |
+| Port registers | within 0.5 ns of the mean clock arrival | 0.400 ns at worst (slow corner, `clk`), 0.287 ns on `axil_clk` | `signoff` |
+| Clock-pin slew, typical corner | at most 150 ps | 94.3 ps | `signoff` |
 | Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | `signoff` bench, `test=workload` |
 | 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles` |
-| Idle standard-cell power | at most 15% of full load | 5.6% (1.27 of 22.60 mW, typical corner, extracted parasitics) | `make power-ratio` |
-| 25% bursts | at most 40% of full load | 33.0% (7.46 mW) | `make power-ratio` |
-| Flops behind clock gates | at least 90% | 99.5% (5,918 of 5,945 in the final netlist) | `make gated-flops` |
+| Idle standard-cell power | at most 15% of full load | 13.8% (3.45 of 24.96 mW, typical corner, extracted parasitics), up from 5.6% with the spare flops' clock | `make power-ratio` |
+| 25% bursts | at most 40% of full load | 38.9% (9.70 mW) | `make power-ratio` |
+| Flops behind clock gates | at least 90% | 99.5% (5,918 of 5,945 in the final netlist, 116 unused spare flops left out) | `make gated-flops` |
 | Multiplier and filter operands in empty stages | hold still | no change in the workload, idle, burst and directed runs | `make operand-check` |
-| Power on the workload | reported | 33.06 mW (22.24 mW cells, 10.82 mW SRAMs) | `signoff` |
-| Static IR drop | at most 3% per rail | 0.219% on VDD, 0.217% on VSS, fed at the strap ends | `signoff` |
-| DRC and LVS | clean | 0 violations of 862 KLayout rules; LVS clean on 189,488 instances | `signoff` |
-| Starting utilization | 52% | 52.20% of the L core | `make utilization` |
-| Final utilization | reported | 57.34% of the L core | `make final-floorplan` |
-| Planned size | about 31,000 cells | 41,061 logic cells, 58,570 placed cells with buffers, clock tree and repair | `signoff` |
+| Power on the workload | reported | 35.39 mW (24.57 mW cells, 10.82 mW SRAMs) | `signoff` |
+| Static IR drop | at most 3% per rail | 0.245% on VDD, 0.237% on VSS, fed at the strap ends | `signoff` |
+| DRC and LVS | clean | 0 violations of 862 KLayout rules; LVS clean on 189,600 instances | `signoff` |
+| Starting utilization | 52% | 52.20% of the L core, with 15,063 um2 of spares beside it (0.42%) | `make utilization` |
+| Final utilization | reported | 57.83% of the L core | `make final-floorplan` |
+| Planned size | about 31,000 cells | 41,061 logic cells, 59,601 placed cells with buffers, clock tree, repair and spares | `signoff` |
+| Spare cells | about 1% of the logic cells, within about 150 um of each | 580 spares in 58 clusters (1.1% of the logic cells), at most 141.5 um from a logic cell outside the SRAM channels | `make views` (`views/ipm_spares.csv`) |
 | Scan chains | eight, seven on `clk` | 8 chains, longest 789 flops, every one shifts | `make scan-flush` |
 | Line and branch coverage | at least 90% each | 99.2% of lines, 98.9% of branches | `signoff` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20); the three survivors break rules that `make formal-rules` proves | `signoff --release`, `make formal-rules` |
-| Outline | bounding box at most 4,655,000 um2 | 4,654,535 um2 (2642.4 by 1761.48 um) | `signoff --release` |
-| Hand-off views | rebuilt views equal the committed ones | 15 of 15 equal; 144 of 144 model port slacks within 20 ps of the block's | `signoff --release`, `make views-check` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20); the three survivors break rules that `make formal-rules` proves | `signoff`, `make formal-rules` |
+| Outline | bounding box at most 4,655,000 um2 | 4,654,535 um2 (2642.4 by 1761.48 um), LEF identical to release 1.0 | `signoff`, `make views-check` |
+| Hand-off views | rebuilt views equal the committed ones | 16 of 16 equal; 144 of 144 model port slacks within 20 ps of the block's (18 ps at worst) | `signoff`, `make views-check` |
 
-The run names are those of `runs/README.rst`. The surviving mutants and the
-rules that catch them are listed in `runs/release-1.0.rst`.
+The run names are those of `runs/README.rst`. The setup margin of release
+1.0 (+0.122 ns) was not kept, as `runs/release-1.1.rst` explains.
 
 ## Using the repository
 
@@ -69,14 +72,69 @@ sign-off and judges what the flow builds.
 | `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off run and the own scripts on the final layout |
 | `make views` | the hand-off views of the final layout: LEF with the L outline, Liberty and SPEF of each corner (one corner a session), netlist, and the SDC of each mode |
 | `make final-image` | the picture of the final layout that `runs/ipm_final.png` copies |
-| `make views-check` | reads the committed LEF and times each committed model against the block's own port timing |
+| `make views-check` | reads the committed LEF, compares its outline and pins with release 1.0's, and times each committed model against the block's own port timing |
 | `make power-report` | power by run, corner, class and unit from the testbench's activity |
-| `make clock-budget` | clock insertion at each corner and the skew allowed between `clk` and `axil_clk` |
+| `make clock-budget` | clock insertion at each corner and the window left between `clk` and `axil_clk`; fails below 0.3 ns either way |
+| `make eco-metal ECO_CHANGE=file.tcl` | rewires spare cells in the final database in metal alone and reroutes only the touched nets, into a build folder of its own |
+| `make views-reference` | extracts release 1.0's outline and pins from its LEF (git history needed), which `make views-check` holds the LEF to |
 | `make formal-rules` | proves the plan's rules on the setup program, the bank select and the pixel input's clock enable |
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst` (ports and
 registers), `doc/integration.rst`, `doc/design_review.rst`. Runs are recorded
 in `runs/`.
+
+## Release 1.1
+
+Release 1.1 is commit c0657dc, signed off by the release build `rel-1.1`
+described above. It replaces release 1.0 in the chip without other changes:
+the RTL, the testbench, the outline, the pins and the port budgets are the
+same, and `make views-check` holds the LEF to release 1.0's.
+
+| Change | Why |
+|---|---|
+| The constraints give every transfer between `clk` and `axil_clk` 0.3 ns more uncertainty for setup and hold, and the flow repairs those transfers 0.03 ns above its hold margin | The chip divides `clk` in a flop whose clock-to-output moves by more than the 0.052 ns that release 1.0 allowed `axil_clk` to lag. Uncertainty between the clocks reaches only those transfers; source latency on `axil_clk` also moved the AXI4-Lite port budgets |
+| 58 clusters of spare gates and scan flops, fixed before global placement, listed in `views/ipm_spares.csv`; `make eco-metal` and `signoff/ipm_metal_eco.toml` | A fix after tape-out can be made in metal alone. One trial change is recorded in `runs/metal-eco-trial.rst` |
+| Timing models written without a driver on the clock ports, with the driver's edge kept; the output correction is gone | A chip that drives the clock pins counted the driver twice. The correction measured 0 ps |
+| Clock leaves whose registers lie on both sides of an SRAM are split, and the ECO runs a second round, sizing and swapping pins only, with a setup margin of 0.15 ns | Both were needed to close the layout with spares (a clock pin at 179 ps of slew, an enable path at -0.24 ns) |
+
+| Figure | Release 1.0 (`rel-1.0`) | Release 1.1 (`rel-1.1`) |
+|---|---|---|
+| Setup, `func`, slow corner | +0.122 ns | +0.064 ns |
+| Hold, worst corner | +0.022 ns (fast, BEV output) | +0.051 ns (fast, inside the projection) |
+| `axil_clk` may arrive, fast corner | 0.352 ns before to 0.052 ns after `clk` | 0.564 ns before to 0.413 ns after |
+| Port skew, `clk` / `axil_clk` | 0.383 / 0.290 ns | 0.400 / 0.287 ns |
+| Clock-pin slew, typical | 104.4 ps | 94.3 ps |
+| Power on the workload | 33.06 mW | 35.39 mW |
+| Standard-cell area | 879,812 um2 | 897,796 um2 |
+| Static IR drop, VDD / VSS | 0.219 / 0.217% | 0.245 / 0.237% |
+| LVS instances | 189,488 | 189,600 |
+
+It hands off the items listed under release 1.0, plus `views/ipm_spares.csv`
+and `views/reference/ipm_abstract.txt`.
+
+Still open at this release:
+
+* Setup at the slow corner is +0.064 ns, short of the +0.1 ns that release
+  1.0 kept. The path is the projection's clock-gate enable. Three ECO
+  attempts are recorded in `runs/release-1.1.rst`, the last of which stopped
+  with RSZ-0074.
+* The release layout was built from an empty folder at b87ad02 and finished
+  at c996640 in the same folder, and `make signoff` passed at c0657dc on that
+  build without rebuilding anything. No single run from an empty folder at
+  c0657dc was made.
+* Mutants 23, 96 and 106 still survive the sign-off bench, and only
+  `make formal-rules` catches them.
+* The timing models give the clock pins one lumped capacitance, so your
+  timer sees the block's outputs up to 18 ps late at the slow corner. The
+  input check values come from the block's own slacks.
+* The `--release` DRC leaves out the kit's extra rules and density; the
+  whole run ran the extra rules.
+* The spare flops take `clk` through a free-running buffer and subtree.
+  Idle standard-cell power rose from 5.6% to 13.8% of full load (limit 15%)
+  and 25% bursts from 33.0% to 38.9% (limit 40%): at idle the spare flops
+  draw 0.60 mW and the clock tree 1.50 mW more than in release 1.0. A clock
+  gate on `spare_clock` with its enable tied off, which a change would tie
+  on in metal, would remove most of it.
 
 ## Release 1.0
 
