@@ -44,7 +44,7 @@ if {![info exists setting(MACRO_ORIENTATIONS)] || [llength [lmap o $setting(MACR
 pass "flow settings"
 
 # read the database
-puts "Floorplan: reading $database ($stage)"
+puts "Floorplan: reading $database"
 if {![file exists $database]} {
   fail "$database does not exist"
   exit 1
@@ -55,6 +55,21 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
+
+# tell a floorplan from a placed design
+# The floorplan places the macros alone, and the spares are added with the logic at placement.
+if {$stage ne "final"} {
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      incr placed
+    }
+  }
+  if {!$placed} {
+    set stage floorplan
+  }
+}
+puts "Floorplan: checking the $stage stage"
 
 # find the outline and the notch
 # A polygon die gives the notch by its inner corner. A rectangular die must carry a hard
@@ -447,6 +462,138 @@ foreach inst $spare_flops {
   }
 }
 puts "Floorplan: [llength $spare_flops] spare flops off the chains"
+
+# follow a clock pin back through clock buffers and inverters
+# The walk gives the kind and name of where it stops: a port, a clock gate or any other cell.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {open {}}
+    }
+    if {[llength [$net getBTerms]]} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list open [$net getName]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return [list gate [$inst getName]]
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return [list logic [$inst getName]]
+    }
+    set iterm [$inst findITerm A]
+  }
+  return {logic {}}
+}
+
+# name the cell type that drives a pin
+proc driver_master {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "no net"
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "no driver on [[$iterm getNet] getName]"
+  }
+  return [[[$driver getInst] getMaster] getName]
+}
+
+# check the spare clock gate
+# The spare flops take clk through one sg13g2_slgcp_1 on the free clock, whose enable comes from
+# the Q of a flop with D, SCD and SCE tied low. That flop's D is what a metal-only change moves to
+# the high tie to turn the spare clock on, so a release layout with it moved fails here.
+set gate_name $setting(SPARE_PREFIX)clock_gate
+set gate [$block findInst $gate_name]
+if {$stage eq "floorplan"} {
+  puts "Floorplan: spare clock gate not checked, the spares are added at placement"
+} elseif {$gate eq "NULL"} {
+  fail "no $gate_name clocks the spare flops"
+} elseif {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+  fail "$gate_name is [[$gate getMaster] getName], not sg13g2_slgcp_1"
+} else {
+  set earlier_faults $faults
+  set root [clock_root [$gate findITerm CLK]]
+  if {$root ne {port clk}} {
+    fail "$gate_name takes its clock from [join $root], not from the free clk"
+  }
+  if {[driver_master $gate SCE] ne "sg13g2_tielo"} {
+    fail "$gate_name/SCE is driven by [driver_master $gate SCE], not by sg13g2_tielo"
+  }
+
+  # check the enable flop
+  set enable ""
+  set enable_net [[$gate findITerm GATE] getNet]
+  set driver [expr {$enable_net eq "NULL" ? "NULL" : [$enable_net getFirstOutput]}]
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q" || [lsearch -exact $spare_flops [$driver getInst]] < 0} {
+    fail "$gate_name/GATE is not driven by the Q of a spare flop"
+  } else {
+    set enable [$driver getInst]
+    set root [clock_root [$enable findITerm CLK]]
+    if {$root ne {port clk}} {
+      fail "enable flop [$enable getName] takes its clock from [join $root], not from the free clk"
+    }
+    foreach {pin tie} {D sg13g2_tielo SCD sg13g2_tielo SCE sg13g2_tielo RESET_B sg13g2_tiehi} {
+      if {[driver_master $enable $pin] ne $tie} {
+        fail "enable flop [$enable getName]/$pin is driven by [driver_master $enable $pin], not by $tie"
+      }
+    }
+  }
+
+  # walk the spare subtree
+  # Below the gate only clock buffers, inverters and the CLK pins of spare flops may hang.
+  set buffers 0
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  if {[lindex $nets 0] eq "NULL"} {
+    fail "$gate_name/GCLK drives nothing"
+    set nets {}
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      fail "the spare clock reaches the pin [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        incr buffers
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] ne "CLK" || [lsearch -exact $spare_flops $inst] < 0 || $inst eq $enable} {
+        fail "the spare clock reaches [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+
+  # check every other spare flop's clock
+  set behind 0
+  foreach inst $spare_flops {
+    if {$inst eq $enable} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root ne [list gate $gate_name]} {
+      fail "spare flop [$inst getName] takes its clock from [join $root], not through $gate_name"
+    } else {
+      incr behind
+    }
+  }
+  if {!$behind} {
+    fail "no spare flop is clocked through $gate_name"
+  }
+  set enable_name [expr {$enable eq "" ? "no flop" : [$enable getName]}]
+  puts "Floorplan: $behind spare flops clocked through $gate_name and $buffers buffers, enabled by $enable_name"
+  if {$faults == $earlier_faults} {
+    pass "spare clock gate checked"
+  }
+}
 
 if {$stitched} {
   if {$stitched != $setting(SCAN_CHAINS)} {

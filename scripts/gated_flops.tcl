@@ -9,6 +9,7 @@ proc fail {message} {
 
 # read the netlist
 set netlist [expr {[info exists ::env(GATED_NETLIST)] ? $::env(GATED_NETLIST) : "build/ipm/1_synth.v"}]
+set final [expr {[info exists ::env(OWN_STAGE)] && $::env(OWN_STAGE) eq "final"}]
 if {![info exists ::env(PDK_ROOT)]} {
   fail "PDK_ROOT is not set"
 }
@@ -27,31 +28,49 @@ if {[catch {
 }
 
 # follow a clock pin back through buffers and inverters
-# The walk stops at a clock gate output, a port or any cell with more than one input.
+# The walk stops at a clock gate output, a port or any other cell, and gives its kind and name.
 proc clock_source {pin} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
-      return "open"
+      return {open {}}
     }
-    if {[llength [get_ports -quiet -of_objects $net]]} {
-      return "port"
+    set port [get_ports -quiet -of_objects $net]
+    if {[llength $port]} {
+      return [list port [get_full_name [lindex $port 0]]]
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
-      return "open"
+      return [list open [get_full_name $net]]
     }
     set cell [get_cells -of_objects $driver]
     if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
-      return "gate"
+      return [list gate [get_full_name $cell]]
     }
-    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-    if {[llength $inputs] != 1} {
-      return "logic"
+    set library_cell [get_property $cell liberty_cell]
+    if {![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter]} {
+      return [list logic [get_full_name $cell]]
     }
-    set pin $inputs
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
   }
-  return "logic"
+  return {logic {}}
+}
+
+# name the cell that drives a pin, with its cell type
+proc driver_of {pin} {
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+  if {$net eq ""} {
+    return {{} {no net}}
+  }
+  if {[llength [get_ports -quiet -of_objects $net]]} {
+    return [list {} "port [get_full_name [lindex [get_ports -of_objects $net] 0]]"]
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return [list {} "[llength $driver] drivers on [get_full_name $net]"]
+  }
+  set cell [get_cells -of_objects $driver]
+  return [list [get_property $cell ref_name] [get_full_name $driver]]
 }
 
 # read the spare prefix
@@ -67,17 +86,27 @@ if {![regexp -line {^export SPARE_PREFIX\s*=\s*(\S+)} $text -> spare_prefix]} {
 }
 
 # sort every flop by what drives its clock
-# A spare flop whose output drives nothing is left out. It stays on the free clk so that a later
-# change can use it, and holds no state of the design. Once a change uses it, it counts.
+# A spare flop whose output drives nothing holds no state of the design, so it is left out of the
+# share even though it sits behind the spare clock gate. Once a change uses it, it counts. The
+# flop that holds the spare gate's enable low drives the gate, so it counts, and as ungated,
+# because it runs on the free clk by design.
 set counts [dict create gate 0 port 0 logic 0 open 0]
 set ungated {}
 set flops 0
-set spares 0
+set unused_spares 0
+set spare_flops {}
 foreach cell [all_registers -edge_triggered -cells] {
   if {[get_property [get_property $cell liberty_cell] is_memory]} {
     continue
   }
-  if {[string match $spare_prefix* [get_full_name $cell]]} {
+  set name [get_full_name $cell]
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+  if {[llength $clock_pin] != 1} {
+    fail "$name has [llength $clock_pin] clock pins"
+  }
+  set source [clock_source $clock_pin]
+  if {[string match $spare_prefix* $name]} {
+    dict set spare_flops $name $source
     set loads 0
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
       set net [$pin net]
@@ -87,19 +116,14 @@ foreach cell [all_registers -edge_triggered -cells] {
       }
     }
     if {!$loads} {
-      incr spares
+      incr unused_spares
       continue
     }
   }
   incr flops
-  set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
-  if {[llength $clock_pin] != 1} {
-    fail "[get_full_name $cell] has [llength $clock_pin] clock pins"
-  }
-  set source [clock_source $clock_pin]
-  dict incr counts $source
-  if {$source ne "gate"} {
-    set name [get_full_name $cell]
+  set kind [lindex $source 0]
+  dict incr counts $kind
+  if {$kind ne "gate"} {
     dict incr ungated [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
   }
 }
@@ -108,9 +132,9 @@ if {$flops == 0} {
 }
 
 # report by unit and the share
-puts [format "gated-flops: %d flops, SRAM macros and %d unused spare flops left out" $flops $spares]
-dict for {source count} $counts {
-  puts [format "gated-flops:   clock from %-6s %6d" $source $count]
+puts [format "gated-flops: %d flops counted, SRAM macros and %d unused spare flops left out" $flops $unused_spares]
+dict for {kind count} $counts {
+  puts [format "gated-flops:   clock from %-6s %6d" $kind $count]
 }
 dict for {unit count} $ungated {
   puts [format "gated-flops:   ungated in %-24s %6d" $unit $count]
@@ -118,7 +142,79 @@ dict for {unit count} $ungated {
 set gated [dict get $counts gate]
 set share [expr {100.0 * $gated / $flops}]
 puts [format "gated-flops: %d of %d flops behind sg13g2_slgcp_1 (%.1f%%, limit 90%%)" $gated $flops $share]
+
+# find the spare clock gate
+# The spares are added at placement, so the synthesized netlist has none. Any netlist that holds
+# a spare cell, and the final one always, must hold the whole gate.
+set faults {}
+set gate_name ${spare_prefix}clock_gate
+set gate [get_cells -quiet $gate_name]
+if {![llength [get_cells -quiet $spare_prefix*]] && !$final} {
+  puts "gated-flops: no spare cells in $netlist, a netlist from before placement, so the spare clock gate is not checked"
+} elseif {![llength $gate]} {
+  lappend faults "no $gate_name in $netlist"
+} elseif {[get_property $gate ref_name] ne "sg13g2_slgcp_1"} {
+  lappend faults "$gate_name is [get_property $gate ref_name], not sg13g2_slgcp_1"
+} else {
+  puts "gated-flops: checking $gate_name and the [dict size $spare_flops] flops named $spare_prefix*"
+
+  # check the gate's clock and test enable
+  set root [clock_source [get_pins $gate_name/CLK]]
+  if {$root ne {port clk}} {
+    lappend faults "$gate_name takes its clock from [join $root], not from the free clk"
+  }
+  lassign [driver_of [get_pins $gate_name/SCE]] cell driver
+  if {$cell ne "sg13g2_tielo"} {
+    lappend faults "$gate_name/SCE is driven by [string trim "$cell $driver"], not by a tie-low cell"
+  }
+
+  # check the flop that holds the enable low
+  # Its D, SCD and SCE must come from a tie-low cell and RESET_B from a tie-high cell. Moving D to
+  # the high tie turns the spare clock on, so a netlist with that change fails here.
+  lassign [driver_of [get_pins $gate_name/GATE]] cell driver
+  set enable_name [join [lrange [split $driver /] 0 end-1] /]
+  if {$cell eq "" || ![dict exists $spare_flops $enable_name] || [lindex [split $driver /] end] ne "Q"} {
+    lappend faults "$gate_name/GATE is driven by [string trim "$cell $driver"], not by the Q of a spare flop"
+    set enable_name ""
+  } else {
+    if {[dict get $spare_flops $enable_name] ne {port clk}} {
+      lappend faults "enable flop $enable_name takes its clock from [join [dict get $spare_flops $enable_name]], not from the free clk"
+    }
+    foreach {pin tie} {D sg13g2_tielo SCD sg13g2_tielo SCE sg13g2_tielo RESET_B sg13g2_tiehi} {
+      lassign [driver_of [get_pins -quiet $enable_name/$pin]] cell driver
+      if {$cell ne $tie} {
+        lappend faults "enable flop $enable_name/$pin is driven by [string trim "$cell $driver"], not by $tie"
+      }
+    }
+    puts "gated-flops:   enable flop $enable_name drives $gate_name/GATE"
+  }
+
+  # check that every other spare flop is clocked through the gate
+  set behind 0
+  dict for {name source} $spare_flops {
+    if {$name eq $enable_name} continue
+    if {$source ne [list gate $gate_name]} {
+      lappend faults "spare flop $name takes its clock from [join $source], not through $gate_name"
+    } else {
+      incr behind
+    }
+  }
+  puts "gated-flops:   $behind spare flops clocked through $gate_name"
+  if {!$behind} {
+    lappend faults "no spare flop is clocked through $gate_name"
+  }
+}
+
+# report the faults
 if {$share < 90.0} {
-  fail [format "%.1f%% of flops behind sg13g2_slgcp_1, under 90%%" $share]
+  lappend faults [format "%.1f%% of flops behind sg13g2_slgcp_1, under 90%%" $share]
+}
+foreach fault $faults {
+  puts "gated-flops:   $fault"
+}
+if {[llength $faults] == 1} {
+  fail [lindex $faults 0]
+} elseif {[llength $faults]} {
+  fail "[lindex $faults 0], and [expr {[llength $faults] - 1}] more above"
 }
 puts "gated-flops: PASS"

@@ -23,7 +23,7 @@ scan-flush:
 # count the flops behind clock gates
 # The first synthesis is counted unless the final netlist is asked for.
 gated-flops:
-	GATED_NETLIST=$(or $(GATED_NETLIST),$(if $(filter final,$(OWN_STAGE)),$(IPM_BUILD)/6_final.v,$(IPM_BUILD)/1_synth.v)) \
+	$(OWN_SETTINGS) GATED_NETLIST=$(or $(GATED_NETLIST),$(if $(filter final,$(OWN_STAGE)),$(IPM_BUILD)/6_final.v,$(IPM_BUILD)/1_synth.v)) \
 	  sta -no_init -no_splash -threads 4 -exit scripts/gated_flops.tcl
 
 # hold the final layout to the floorplan and scan targets

@@ -99,21 +99,21 @@ if {$spares_database eq ""} {
 } else {
   set placed [odb::dbDatabase_create]
   odb::read_db $placed $spares_database
-  set spare_count {cells 0 ties 0 buffers 0}
+  set spare_count {cells 0 ties 0 clock 0}
   set spare_area 0.0
   foreach inst [[[$placed getChip] getBlock] getInsts] {
     if {![string match $spare_prefix* [$inst getName]]} continue
     set master [$inst getMaster]
     if {[string match sg13g2_tie* [$master getName]]} {
       dict incr spare_count ties
-    } elseif {[$inst getName] eq "${spare_prefix}clock"} {
-      dict incr spare_count buffers
+    } elseif {[string match ${spare_prefix}clock_* [$inst getName]]} {
+      dict incr spare_count clock
     } else {
       dict incr spare_count cells
     }
     set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
-  puts [format "Utilization: spares %d cells, %d tie cells and %d clock buffer, %.0f um2 (%.2f%% of the L core) in %s" \
+  puts [format "Utilization: spares %d cells, %d tie cells and %d clock gate cells, %.0f um2 (%.2f%% of the L core) in %s" \
     {*}[dict values $spare_count] $spare_area [expr {100 * $spare_area / $core_area}] $spares_database]
 }
 if {abs($utilization - $target) > $tolerance} {

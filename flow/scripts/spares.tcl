@@ -187,12 +187,31 @@ if {![llength $clusters]} {
   exit 1
 }
 
-# place a clock buffer for the spare flops
+# place the spare clock gate
 # Straight on the port net, the spare flops, spread over the whole L, were balanced together with
 # the unit gates, which made every register's clock 0.64 ns later at the slow corner and took
-# 1,029 more hold delay cells. Behind a buffer of their own near the middle of the clusters, they
+# 1,029 more hold delay cells. Behind a gate of their own near the middle of the clusters, they
 # get a separate tree and the root keeps its shape.
-set clock_master [[ord::get_db] findMaster sg13g2_buf_4]
+# The gate's enable comes from a flop on the free clock whose D is tied low. A tie on the enable
+# itself would be a constant to the timer, which then leaves the spare flops unclocked. Moving
+# the flop's D to the high tie cell beside it turns the spare clock on in metal alone.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set enable_master {}
+foreach {kind master} $contents {
+  if {[$master findMTerm CLK] ne "NULL"} {
+    set enable_master $master
+    break
+  }
+}
+if {$enable_master eq ""} {
+  puts "Error: SPARE_CELLS holds no flop to drive the spare clock gate's enable"
+  exit 1
+}
+set control [list tie_low $tie_low tie_high $tie_high enable $enable_master gate $gate_master]
+set control_width 0
+dict for {kind master} $control {
+  incr control_width [$master getWidth]
+}
 set centre_x [expr {[tcl::mathop::+ {*}[lmap box $clusters {lindex $box 0}]] / [llength $clusters]}]
 set centre_y [expr {[tcl::mathop::+ {*}[lmap box $clusters {lindex $box 1}]] / [llength $clusters]}]
 set x [expr {[$core xMin] + ($centre_x - [$core xMin]) / $site_width * $site_width}]
@@ -200,27 +219,51 @@ set y [expr {[$core yMin] + ($centre_y - [$core yMin]) / $row_height * $row_heig
 set clock_place {}
 foreach move $moves {
   lassign $move distance dx dy
-  if {[fits [expr {$x + $dx}] [expr {$y + $dy}] [$clock_master getWidth] 1]} {
+  if {[fits [expr {$x + $dx}] [expr {$y + $dy}] $control_width 1]} {
     set clock_place [list [expr {$x + $dx}] [expr {$y + $dy}]]
     break
   }
 }
 if {![llength $clock_place]} {
-  puts "Error: no place for the spare clock buffer near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+  puts "Error: no place for the spare clock gate near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
   exit 1
 }
-set clock_buffer [odb::dbInst_create $block $clock_master ${prefix}clock]
-$clock_buffer setOrient [row_orient {*}$clock_place]
-$clock_buffer setLocation {*}$clock_place
-$clock_buffer setPlacementStatus FIRM
-[$clock_buffer findITerm A] connect [[$block findBTerm clk] getNet]
+lassign $clock_place control_x control_y
+set control_cells {}
+dict for {kind master} $control {
+  set inst [odb::dbInst_create $block $master ${prefix}clock_$kind]
+  $inst setOrient [row_orient $control_x $control_y]
+  $inst setLocation $control_x $control_y
+  $inst setPlacementStatus FIRM
+  dict set control_cells $kind $inst
+  incr control_x [$master getWidth]
+}
+
+# connect the gate and its enable flop
+set clock_gate [dict get $control_cells gate]
+set enable_flop [dict get $control_cells enable]
+set port_clock [[$block findBTerm clk] getNet]
+[$clock_gate findITerm CLK] connect $port_clock
+[$enable_flop findITerm CLK] connect $port_clock
+set enable_net [odb::dbNet_create $block ${prefix}clock_gate_enable]
+[$enable_flop findITerm Q] connect $enable_net
+[$clock_gate findITerm GATE] connect $enable_net
+set low_net [odb::dbNet_create $block ${prefix}clock_low]
+[[dict get $control_cells tie_low] findITerm L_LO] connect $low_net
+foreach pin {D SCD SCE} {
+  [$enable_flop findITerm $pin] connect $low_net
+}
+[$clock_gate findITerm SCE] connect $low_net
+set high_net [odb::dbNet_create $block ${prefix}clock_high]
+[[dict get $control_cells tie_high] findITerm L_HI] connect $high_net
+[$enable_flop findITerm RESET_B] connect $high_net
 set clock_net [odb::dbNet_create $block ${prefix}clock_tree]
-[$clock_buffer findITerm X] connect $clock_net
+[$clock_gate findITerm GCLK] connect $clock_net
 
 # create, connect and fix the cells
 # Clusters are numbered from the southwest, column by column. The flops never join a scan chain.
 set clusters [lsort -integer -index 0 [lsort -integer -index 1 $clusters]]
-set created [list $clock_buffer]
+set created [dict values $control_cells]
 set index 0
 foreach box $clusters {
   lassign $box x y
@@ -250,12 +293,12 @@ foreach box $clusters {
 global_connect
 
 # hold the gates and tie cells
-# dont_touch keeps repair_tie_fanout, buffering and sizing away from them. The flops and their
-# clock buffer stay free, because the tree builder must reconnect their clock pins and stops on a
+# dont_touch keeps repair_tie_fanout, buffering and sizing away from them. The flops and the
+# clock gate stay free, because the tree builder must reconnect their clock pins and stops on a
 # dont_touch instance (ODB-0370).
 set held 0
 foreach inst $created {
-  if {[[$inst getMaster] findMTerm CLK] eq "NULL" && $inst ne $clock_buffer} {
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
     $inst setDoNotTouch 1
     incr held
   }
@@ -269,5 +312,5 @@ foreach inst $created {
 set ties [expr {[dict get $tie_count low] + [dict get $tie_count high]}]
 puts [format "Spares: %d clusters of %d cells and %d tie cells at a pitch of %.0f um, %d left out, %.0f um2" \
   [llength $clusters] [expr {[llength $contents] / 2}] $ties $::env(SPARE_PITCH) $left_out $area]
-puts [format "Spares: flops clocked through %s at %.2f %.2f um, %d gates and tie cells dont_touch" \
-  [$clock_buffer getName] {*}[lmap value $clock_place {expr {$value / double($dbu)}}] $held]
+puts [format "Spares: flops clocked through %s at %.2f %.2f um, enabled by %s, %d gates and tie cells dont_touch" \
+  [$clock_gate getName] {*}[lmap value $clock_place {expr {$value / double($dbu)}}] [$enable_flop getName] $held]

@@ -39,7 +39,8 @@ if {![dict size $spares]} {
 
 # check every cluster against the settings
 # Each cluster holds one cell of every kind, of the kind's own cell, and nothing may have left
-# its place. The buffer that clocks the spare flops stands apart from the clusters.
+# its place. The clock gate of the spare flops, its enable flop and their tie cells stand apart
+# from the clusters.
 set kinds {}
 foreach entry $::env(SPARE_CELLS) {
   lassign [split $entry :] kind cell
@@ -52,10 +53,16 @@ dict for {name entry} $spares {
   if {$status ni {FIRM LOCKED FIXED}} {
     fault "$name is $status, not fixed in place"
   }
-  if {$name eq "${prefix}clock"} {
-    dict set kind_of $name clock
-    if {![string match sg13g2_buf_* $cell]} {
-      fault "$name is $cell, not a buffer"
+  if {[regexp "^[string map {. \\.} $prefix]clock_(\\w+)$" $name -> kind]} {
+    dict set kind_of $name [expr {[string match tie_* $kind] ? $kind : "clock"}]
+    set control_cells {gate sg13g2_slgcp_1 enable sg13g2_sdfrbpq_1 tie_low sg13g2_tielo tie_high sg13g2_tiehi}
+    if {![dict exists $control_cells $kind]} {
+      fault "$name is no part of the spare clock"
+      continue
+    }
+    set expected [dict get $control_cells $kind]
+    if {$cell ne $expected} {
+      fault "$name is $cell, not $expected"
     }
     continue
   }
@@ -75,8 +82,10 @@ dict for {name entry} $spares {
     fault "$name is $cell, not [dict get $kinds $kind]"
   }
 }
-if {![dict exists $kind_of ${prefix}clock]} {
-  fault "no ${prefix}clock buffer clocks the spare flops"
+foreach kind {gate enable tie_low tie_high} {
+  if {![dict exists $kind_of ${prefix}clock_$kind]} {
+    fault "the spare clock has no ${prefix}clock_$kind"
+  }
 }
 foreach cluster [dict keys $clusters] {
   dict for {kind cell} $kinds {

@@ -58,6 +58,9 @@ if {$unannotated_drivers > 0.01 * $drivers} {
 }
 
 # annotate the activity
+# The spare clock gate gets no case setting. Its enable flop holds GATE low in the simulation,
+# and the timer takes the activity of every net behind a clock gate from the SAIF, so the spare
+# subtree reads idle. Nets fed from the clock port alone keep the clock's own activity.
 set saif $::env(POWER_SAIF)
 if {[catch {read_saif -scope TOP/ipm_tb/dut $saif} message]} {
   fail "$saif does not read: $message"

@@ -50,7 +50,8 @@ if {![regexp -line {^export SPARE_PREFIX\s*=\s*(\S+)} $text -> spare_prefix]} {
 }
 
 # sort the cells by name
-# The spare clusters and their tie cells form a row of their own.
+# The spare clusters, the spare clock gate with its enable flop, and their tie cells form a row
+# of their own.
 set rows {}
 set how {}
 set open {}
@@ -96,8 +97,89 @@ foreach inst [get_cells *] {
     dict incr counts buffer
   }
 }
-puts [format "power-report: %d cells by prefix, %d clock tree, %d repair and port cells, %d unnamed logic" \
-  [dict get $counts prefix] [dict get $counts clock] [dict get $counts buffer] [dict get $counts logic]]
+
+# follow the spare clock down to the spare flops
+# The tree builder buffers the spare clock without a prefix. A buffer or inverter below the spare
+# clock gate (spare_clock on a 1.1 netlist) whose loads are spare flops alone counts as spares.
+set spare_flops 0
+foreach inst [all_registers -cells] {
+  set name [get_name $inst]
+  if {[string match $spare_prefix* $name] && $name ne "${spare_prefix}clock_enable"} {
+    incr spare_flops
+  }
+}
+set spare_roots [get_cells -quiet [list ${spare_prefix}clock_gate ${spare_prefix}clock]]
+if {$spare_flops > 0 && [llength $spare_roots] == 0} {
+  fail "$spare_flops spare flops, but no ${spare_prefix}clock_gate or ${spare_prefix}clock to follow their clock from"
+}
+
+# Antenna diodes on the tree have no output and are passed over.
+proc output_loads {inst} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+        lappend loads $cell
+      }
+    }
+  }
+  return $loads
+}
+
+proc clock_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [get_property $inst ref_name]]
+}
+
+set spare_only {}
+proc feeds_spares_only {inst} {
+  global spare_only spare_prefix
+  set name [get_name $inst]
+  if {![dict exists $spare_only $name]} {
+    set only 1
+    foreach load [output_loads $inst] {
+      if {[string match $spare_prefix* [get_name $load]]} {
+        continue
+      }
+      if {![clock_repeater $load] || ![feeds_spares_only $load]} {
+        set only 0
+      }
+    }
+    dict set spare_only $name $only
+  }
+  return [dict get $spare_only $name]
+}
+
+set spare_tree 0
+set spare_clocked 0
+set visited {}
+set pending $spare_roots
+while {[llength $pending]} {
+  set pending [lassign $pending inst]
+  foreach load [output_loads $inst] {
+    set name [get_name $load]
+    if {[dict exists $visited $name]} {
+      continue
+    }
+    dict set visited $name 1
+    if {[string match $spare_prefix* $name]} {
+      incr spare_clocked
+    } elseif {[clock_repeater $load]} {
+      lappend pending $load
+      if {[dict get $how $name] eq "clock" && [feeds_spares_only $load]} {
+        dict set rows $name spares
+        dict incr counts clock -1
+        incr spare_tree
+      }
+    }
+  }
+}
+if {[llength $spare_roots]} {
+  puts [format "power-report: spare clock from %s reaches %d of %d spare flops through %d buffers and inverters" \
+    [join [lmap inst $spare_roots {get_name $inst}] ", "] $spare_clocked $spare_flops $spare_tree]
+}
+puts [format "power-report: %d cells by prefix, %d clock tree, %d spare clock tree, %d repair and port cells, %d unnamed logic" \
+  [dict get $counts prefix] [dict get $counts clock] $spare_tree [dict get $counts buffer] [dict get $counts logic]]
 
 # connect drivers and loads
 set macros {}
