@@ -29,6 +29,13 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# slew limit
+# A tenth of the clk period keeps every net well inside the cells' characterised input range,
+# which ends at 2.507 ns at the slow corner. The library's own limit is that end of the range,
+# where the delay tables are sampled twice as sparsely as below 1.263 ns. The SRAM inputs keep
+# their own 0.595 ns from their Liberty.
+set_max_transition 0.87 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]

@@ -451,7 +451,7 @@ report_clock_latency -clocks clk
 stage_report 4_cts_before_repair
 
 # repair setup at the slow corner and hold at both
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_electrical
 repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 

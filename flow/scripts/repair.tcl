@@ -1,5 +1,15 @@
 # ipm timing repair
 
+# repair slew, capacitance, fanout and long wires on every net
+# repair_design skips the nets that case analysis holds constant, yet sign-off holds the scan_en
+# and test_mode nets to the same limits in every mode. On the first build with a slew limit their
+# fanout buffers left 72 pins above it after the tree, so they are released for the repair alone.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # repair setup, then undo the rebuffer strings
 # On this kit the setup repair can string dozens of single-fanout rebuffer cells along one
 # path and then stop on it. Each string of three or more is removed and the repair runs again

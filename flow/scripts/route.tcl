@@ -55,7 +55,7 @@ estimate_parasitics -global_routing
 stage_report 5_1_global_route_before_repair [dict create overflow $overflow]
 
 # repair with global-route parasitics
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_electrical
 route_incrementally
 estimate_parasitics -global_routing
 repair_setup
@@ -68,7 +68,7 @@ route_incrementally
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 10
 route_incrementally
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_electrical
 route_incrementally
 estimate_parasitics -global_routing
 repair_setup
