@@ -16,6 +16,7 @@ all: place
 -include scripts/own.mk
 -include flow/backend.mk
 -include flow/ir.mk
+-include flow/rc.mk
 -include scripts/views.mk
 -include scripts/power.mk
 

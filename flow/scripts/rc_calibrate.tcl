@@ -1,0 +1,502 @@
+# ipm parasitics calibration
+
+proc fail {message} {
+  puts "rc-calibrate: FAIL ($message)"
+  exit 1
+}
+
+# read the settings
+foreach name {RC_DATABASE RC_SPEF RC_OUT SDC_FILE PLATFORM_DIR OPENROAD_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+set database $::env(RC_DATABASE)
+set routed_spef $::env(RC_SPEF)
+set folder $::env(RC_OUT)
+set estimate [expr {[info exists ::env(RC_ESTIMATE)] ? $::env(RC_ESTIMATE) : "placement"}]
+set settings [expr {[info exists ::env(RC_SETTINGS)] ? $::env(RC_SETTINGS) : [file join [file dirname [info script]] rc.tcl]}]
+set endpoint_count [expr {[info exists ::env(RC_ENDPOINTS)] ? $::env(RC_ENDPOINTS) : 50}]
+set corner [expr {[info exists ::env(RC_CORNER)] ? $::env(RC_CORNER) : "slow"}]
+if {$estimate ni {placement global_routing}} {
+  fail "RC_ESTIMATE is $estimate, not placement or global_routing"
+}
+if {![info exists ::env([string toupper $corner]_LIB_FILES)]} {
+  fail "no libraries for the $corner corner"
+}
+foreach file [list $database $routed_spef $settings $::env(SDC_FILE) {*}$::env([string toupper $corner]_LIB_FILES)] {
+  if {![file readable $file]} {
+    fail "$file is missing"
+  }
+}
+file mkdir $folder
+puts "rc-calibrate: $estimate estimate of [file tail $settings] against $routed_spef at the $corner corner"
+
+# load one corner, as sign-off times it
+set ::env(CORNERS) $corner
+source [file join [file dirname [info script]] load.tcl]
+load_design $database
+set ::clock_tree_built 1
+suppress_message STA 1062
+read_checked_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $settings
+set scene [sta::cmd_scene]
+puts "rc-calibrate: [file tail $database] loaded"
+
+# read the SPEF's totals for some nets
+# Returns the capacitance unit in pF and {net {capacitance resistance pin_resistance}} in pF and
+# kohm. Names are matched after SPEF escapes are removed. Resistors that end on a pin are summed
+# apart too, because the placement estimate gives every pin a fixed via resistance.
+proc spef_totals {file names} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set map [dict create]
+  set totals [dict create]
+  set capacitance_unit ""
+  set resistance_unit ""
+  set section ""
+  set current ""
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] ne "*"} {
+      if {$section eq "resistors" && $current ne "" && [regexp {^\d+\s+(\S+)\s+(\S+)\s+(\S+)} $line -> from to value]} {
+        lassign [dict get $totals $current] capacitance resistance pin
+        set value [expr {$value * $resistance_unit}]
+        if {[string first "$token:" $from] != 0 || [string first "$token:" $to] != 0} {
+          set pin [expr {$pin + $value}]
+        }
+        dict set totals $current [list $capacitance [expr {$resistance + $value}] $pin]
+      }
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      *C_UNIT {
+        set units {PF 1.0 FF 1e-3}
+        if {![dict exists $units [lindex $fields 2]]} {
+          fail "$file has capacitance in [lindex $fields 2]"
+        }
+        set capacitance_unit [expr {[lindex $fields 1] * [dict get $units [lindex $fields 2]]}]
+      }
+      *R_UNIT {
+        set units {OHM 1e-3 KOHM 1.0}
+        if {![dict exists $units [lindex $fields 2]]} {
+          fail "$file has resistance in [lindex $fields 2]"
+        }
+        set resistance_unit [expr {[lindex $fields 1] * [dict get $units [lindex $fields 2]]}]
+      }
+      *NAME_MAP {
+        set section map
+      }
+      *D_NET {
+        set token [lindex $fields 1]
+        set name [expr {[dict exists $map $token] ? [dict get $map $token] : [regsub -all {\\(.)} $token {\1}]}]
+        set current [expr {[dict exists $wanted $name] ? $name : ""}]
+        if {$current ne ""} {
+          dict set totals $current [list [expr {[lindex $fields 2] * $capacitance_unit}] 0.0 0.0]
+        }
+        set section net
+      }
+      *RES {
+        set section resistors
+      }
+      *CONN - *CAP - *PORTS - *POWER_NETS - *GROUND_NETS {
+        set section net
+      }
+      *END {
+        set current ""
+        set section ""
+      }
+      default {
+        if {$section eq "map"} {
+          set name [regsub -all {\\(.)} [lindex $fields 1] {\1}]
+          if {[dict exists $wanted $name]} {
+            dict set map [lindex $fields 0] $name
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  if {$capacitance_unit eq "" || $resistance_unit eq ""} {
+    fail "$file has no *C_UNIT or *R_UNIT line"
+  }
+  return [list $capacitance_unit $totals]
+}
+
+# follow a clock pin back to its clock port
+# Returns the nets of the clock path, taking the clock input of every buffer and gate on the way.
+proc clock_path_nets {pin} {
+  set nets {}
+  while {[set net [$pin net]] ne "NULL"} {
+    lappend nets $net
+    set driver ""
+    foreach candidate [sta::net_driver_pins $net] {
+      set driver $candidate
+    }
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      break
+    }
+    set pin ""
+    foreach input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
+      if {[sta::is_clock $input]} {
+        set pin $input
+        break
+      }
+    }
+    if {$pin eq ""} {
+      break
+    }
+  }
+  return $nets
+}
+
+# split the worst path to an endpoint
+# Returns slack, launch clock arrival, data path delay, capture clock delay and the rest (setup
+# time, uncertainty and pessimism removal) in ns, and the path's start, from which the same
+# path can be timed again.
+proc endpoint_timing {pin {start ""}} {
+  if {$start eq ""} {
+    set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  } else {
+    set path_end [lindex [find_timing_paths -from $start -to $pin -path_delay max] 0]
+  }
+  set slack [expr {[$path_end slack] * 1e9}]
+  set arrival [expr {[$path_end data_arrival_time] * 1e9}]
+  set capture [expr {[$path_end target_clk_delay] * 1e9}]
+  set start [[[$path_end path] start_path] pin]
+  set launch 0.0
+  if {![$start is_top_level_port]} {
+    set start [$start instance]
+    foreach input [get_pins -quiet -of_objects $start -filter "direction == input"] {
+      if {[sta::is_clock $input]} {
+        set launch [get_property $input arrival_max_rise]
+      }
+    }
+  }
+  return [list $slack $launch [expr {$arrival - $launch}] $capture [expr {$slack + $arrival - $capture}] $start]
+}
+
+# solve weighted least squares
+# Each row is {weight value x1 x2 ...}. Returns the coefficients, or an empty list when the
+# columns do not determine them.
+proc least_squares {rows} {
+  set size [expr {[llength [lindex $rows 0]] - 2}]
+  for {set i 0} {$i < $size} {incr i} {
+    for {set j 0} {$j <= $size} {incr j} {
+      set matrix($i,$j) 0.0
+    }
+  }
+  foreach row $rows {
+    set weight [lindex $row 0]
+    set value [lindex $row 1]
+    set terms [lrange $row 2 end]
+    for {set i 0} {$i < $size} {incr i} {
+      for {set j 0} {$j < $size} {incr j} {
+        set matrix($i,$j) [expr {$matrix($i,$j) + $weight * [lindex $terms $i] * [lindex $terms $j]}]
+      }
+      set matrix($i,$size) [expr {$matrix($i,$size) + $weight * [lindex $terms $i] * $value}]
+    }
+  }
+  for {set i 0} {$i < $size} {incr i} {
+    set pivot $i
+    for {set k [expr {$i + 1}]} {$k < $size} {incr k} {
+      if {abs($matrix($k,$i)) > abs($matrix($pivot,$i))} {
+        set pivot $k
+      }
+    }
+    if {abs($matrix($pivot,$i)) < 1e-30} {
+      return {}
+    }
+    for {set j 0} {$j <= $size} {incr j} {
+      lassign [list $matrix($i,$j) $matrix($pivot,$j)] matrix($pivot,$j) matrix($i,$j)
+    }
+    for {set k 0} {$k < $size} {incr k} {
+      if {$k == $i} continue
+      set factor [expr {$matrix($k,$i) / $matrix($i,$i)}]
+      for {set j $i} {$j <= $size} {incr j} {
+        set matrix($k,$j) [expr {$matrix($k,$j) - $factor * $matrix($i,$j)}]
+      }
+    }
+  }
+  set result {}
+  for {set i 0} {$i < $size} {incr i} {
+    lappend result [expr {$matrix($i,$size) / $matrix($i,$i)}]
+  }
+  return $result
+}
+
+# tell which wire RC the placement estimate gives a net
+# It takes the clock values only for a clock net that reaches no register clock pin, so the
+# leaves of every tree are estimated as signal wires.
+proc wire_class {net} {
+  if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    return signal
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set port [$pin liberty_port]
+    if {$port ne "NULL" && [get_property $port is_register_clock]} {
+      return signal
+    }
+  }
+  return clock
+}
+
+# check that the timer holds a file's parasitics
+# The wire capacitance of every path net in the timer must equal its total in the file, which
+# shows that the file was read and that its totals were taken for the right nets.
+proc check_annotation {totals source} {
+  global path_nets scene
+  dict for {name entry} $path_nets {
+    if {![dict exists $totals $name]} {
+      fail "net $name has no parasitics in $source"
+    }
+    set timer [expr {[[lindex $entry 1] wire_capacitance $scene max] * 1e12}]
+    set file [lindex [dict get $totals $name] 0]
+    if {abs($timer - $file) > 0.01 * $file + 1e-5} {
+      fail [format "net %s has %.5f pF of wire in the timer and %.5f pF in %s" $name $timer $file $source]
+    }
+  }
+}
+
+# time the routed design
+if {[catch {read_spef $routed_spef} message]} {
+  fail "$routed_spef does not read: $message"
+}
+puts [format "rc-calibrate: routed worst setup slack %.3f ns" [sta::worst_slack -max]]
+
+# pick the worst setup endpoints
+set ranked {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1] {
+  lappend ranked [list [expr {[$path_end slack] * 1e9}] $path_end]
+}
+set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$endpoint_count - 1}]]
+if {[llength $ranked] < $endpoint_count} {
+  fail "[llength $ranked] setup endpoints found, $endpoint_count needed"
+}
+
+# collect the nets of their paths and clocks
+set endpoints {}
+set path_nets [dict create]
+foreach entry $ranked {
+  set path_end [lindex $entry 1]
+  set pin [$path_end pin]
+  lappend endpoints [list [get_full_name $pin] $pin]
+  set nets [lmap path_pin [[$path_end path] pins] {$path_pin net}]
+  if {![$pin is_top_level_port]} {
+    foreach input [get_pins -quiet -of_objects [$pin instance] -filter "direction == input"] {
+      if {[sta::is_clock $input]} {
+        lappend nets {*}[clock_path_nets $input]
+      }
+    }
+  }
+  foreach net $nets {
+    if {$net eq "NULL" || [dict exists $path_nets [get_full_name $net]]} continue
+    dict set path_nets [get_full_name $net] [list [wire_class $net] $net]
+  }
+}
+
+# time each endpoint's worst path
+# Path ends from one search are freed by the next, so this waits until the nets are collected.
+foreach endpoint $endpoints {
+  lassign $endpoint name pin
+  dict set routed_timing $name [endpoint_timing $pin]
+}
+puts [format "rc-calibrate: %d endpoints from %.3f to %.3f ns, %d nets on their paths and clocks" \
+  $endpoint_count [lindex $ranked 0 0] [lindex $ranked end 0] [dict size $path_nets]]
+
+# read the routed parasitics of the path nets
+lassign [spef_totals $routed_spef [dict keys $path_nets]] routed_unit routed_nets
+check_annotation $routed_nets $routed_spef
+puts "rc-calibrate: [dict size $routed_nets] nets read from [file tail $routed_spef], *C_UNIT $routed_unit pF"
+
+# time the same netlist on the estimate
+set estimate_spef $folder/estimate_$estimate.spef
+if {$estimate eq "global_routing" && ![grt::have_routes]} {
+  fail "[file tail $database] holds no global route"
+}
+estimate_parasitics -$estimate -spef_file $estimate_spef
+lassign [spef_totals $estimate_spef [dict keys $path_nets]] - estimated_nets
+check_annotation $estimated_nets $estimate_spef
+puts [format "rc-calibrate: estimated worst setup slack %.3f ns" [sta::worst_slack -max]]
+
+# compare the endpoint slacks
+# The worst path to an endpoint may start elsewhere on the estimate, so the routed worst path is
+# also timed again from its own start and its gap split into launch clock, data path, capture
+# clock and the rest, each the estimate's effect on the slack.
+puts [format "%-56s %7s %7s %7s | %7s %7s %7s %7s %7s" endpoint routed est gap path launch data capture rest]
+set gaps {}
+foreach endpoint $endpoints {
+  lassign $endpoint name pin
+  lassign [dict get $routed_timing $name] routed launch data capture rest start
+  set estimated [get_property $pin slack_max]
+  lassign [endpoint_timing $pin $start] same_path same_launch same_data same_capture same_rest
+  set gap [expr {$estimated - $routed}]
+  lappend gaps [list $gap $name]
+  puts [format "%-56s %7.3f %7.3f %+7.3f | %+7.3f %+7.3f %+7.3f %+7.3f %+7.3f" $name $routed $estimated $gap \
+    [expr {$same_path - $routed}] [expr {$launch - $same_launch}] [expr {$data - $same_data}] \
+    [expr {$same_capture - $capture}] [expr {$same_rest - $rest}]]
+}
+set sizes [lsort -real -decreasing -index 0 [lmap entry $gaps {list [expr {abs([lindex $entry 0])}] {*}$entry}]]
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $gaps {lindex $entry 0}]] / [llength $gaps]}]
+set mean_size [expr {[tcl::mathop::+ {*}[lmap entry $sizes {lindex $entry 0}]] / [llength $gaps]}]
+puts [format "rc-calibrate: slack gap over %d endpoints, estimate minus routed: mean %+.3f ns, mean size %.3f ns, worst %+.3f ns at %s" \
+  [llength $gaps] $mean $mean_size [lindex $sizes 0 1] [lindex $sizes 0 2]]
+
+# measure each net's wire on both parasitics
+# The placement estimate gives a net c L of capacitance and r L of resistance along its Steiner
+# tree, so the tree length L follows from the estimated capacitance of the net's class, and its
+# resistance must give the same length. The global-route estimate takes its lengths and vias per
+# layer from the guides.
+set class_names [dict create signal signal clock clk]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lowest [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} {
+    lappend routing_layers $layer
+  }
+}
+set via_layers [lmap layer [lrange $routing_layers 0 end-1] {$layer getUpperLayer}]
+set rows {}
+dict for {name entry} $path_nets {
+  lassign $entry kind net
+  lassign [dict get $estimated_nets $name] estimated_capacitance estimated_resistance pin_resistance
+  lassign [dict get $routed_nets $name] routed_capacitance routed_resistance
+  set layer_lengths {}
+  set vias 0
+  if {$estimate eq "placement"} {
+    set class [dict get $class_names $kind]
+    set length [expr {$estimated_capacitance / [est::wire_${class}_capacitance $scene] / 1e6}]
+    set resistance_length [expr {($estimated_resistance - $pin_resistance) / [est::wire_${class}_resistance $scene] / 1e-9}]
+    if {$length > 1.0 && abs($resistance_length - $length) > 0.02 * $length} {
+      fail [format "net %s has %.1f um of %s wire by its capacitance and %.1f um by its resistance" \
+        $name $length $kind $resistance_length]
+    }
+  } else {
+    set lengths [grt::route_layer_lengths [sta::sta_to_db_net $net]]
+    foreach layer $routing_layers {
+      lappend layer_lengths [expr {[lindex $lengths [$layer getNumber]] / double($dbu)}]
+    }
+    foreach layer $via_layers {
+      incr vias [lindex $lengths [$layer getNumber]]
+    }
+    set length [tcl::mathop::+ 0.0 {*}$layer_lengths]
+  }
+  lappend rows [list $name $kind $length $estimated_capacitance $routed_capacitance $estimated_resistance \
+    $routed_resistance $pin_resistance $vias $layer_lengths]
+}
+set dump [open $folder/nets.txt w]
+puts $dump "# net class length_um estimated_pF routed_pF estimated_kohm routed_kohm pin_kohm vias layer_lengths_um"
+foreach row $rows {
+  puts $dump [join [concat [lrange $row 0 end-1] [lindex $row end]] " "]
+}
+close $dump
+
+# list the nets that miss most
+set misses [lmap row $rows {list [expr {abs([lindex $row 4] - [lindex $row 3])}] {*}$row}]
+puts [format "%-60s %-6s %8s %9s %9s %9s %9s" net class length_um est_fF routed_fF est_ohm routed_ohm]
+foreach miss [lrange [lsort -real -decreasing -index 0 $misses] 0 19] {
+  lassign $miss - name kind length estimated_capacitance routed_capacitance estimated_resistance routed_resistance
+  puts [format "%-60s %-6s %8.1f %9.2f %9.2f %9.1f %9.1f" $name $kind $length [expr {$estimated_capacitance * 1e3}] \
+    [expr {$routed_capacitance * 1e3}] [expr {$estimated_resistance * 1e3}] [expr {$routed_resistance * 1e3}]]
+}
+foreach kind {signal clock} {
+  set selected [lsearch -all -inline -index 1 $rows $kind]
+  lassign [lmap column {2 3 4 5 6} {tcl::mathop::+ 0.0 {*}[lmap row $selected {lindex $row $column}]}] \
+    length estimated_capacitance routed_capacitance estimated_resistance routed_resistance
+  puts [format "rc-calibrate: %d %s nets, %.0f um, %.1f fF estimated and %.1f fF routed, %.0f ohm estimated and %.0f ohm routed" \
+    [llength $selected] $kind $length [expr {$estimated_capacitance * 1e3}] [expr {$routed_capacitance * 1e3}] \
+    [expr {$estimated_resistance * 1e3}] [expr {$routed_resistance * 1e3}]]
+}
+
+if {$estimate eq "placement"} {
+  # derive the placement estimate's wire RC
+  # Capacitance is the routed total over the tree length of each class. Resistance leaves out the
+  # estimate's own via at every pin and is weighted by each net's routed capacitance, because a
+  # wire's resistance shows in the delay only where it drives a load.
+  set lines {}
+  set nominal_lines {}
+  foreach kind {signal clock} {
+    set capacitance 0.0
+    set length 0.0
+    set weighted_resistance 0.0
+    set weighted_length 0.0
+    foreach row [lsearch -all -inline -index 1 $rows $kind] {
+      lassign $row - - net_length - routed_capacitance - routed_resistance pin_resistance
+      set capacitance [expr {$capacitance + $routed_capacitance}]
+      set length [expr {$length + $net_length}]
+      set weighted_resistance [expr {$weighted_resistance + ($routed_resistance - $pin_resistance) * $routed_capacitance}]
+      set weighted_length [expr {$weighted_length + $net_length * $routed_capacitance}]
+    }
+    if {$length <= 0 || $weighted_length <= 0} {
+      fail "the $kind nets of the paths have no estimated wire"
+    }
+    set resistance [expr {$weighted_resistance / $weighted_length}]
+    set capacitance [expr {$capacitance / $length}]
+    set class [dict get $class_names $kind]
+    puts [format "rc-calibrate: %s wire %.3f ohm/um and %.4f fF/um estimated, %.3f ohm/um and %.4f fF/um routed" $kind \
+      [expr {[est::wire_${class}_resistance $scene] * 1e-6}] [expr {[est::wire_${class}_capacitance $scene] * 1e9}] \
+      [expr {$resistance * 1e3}] [expr {$capacitance * 1e3}]]
+    lappend lines [format "set_wire_rc -%s -resistance %.4E -capacitance %.4E" $kind $resistance $capacitance]
+    lappend nominal_lines [format "set_wire_rc -%s -resistance %.4E -capacitance %.4E" $kind $resistance \
+      [expr {$capacitance / $routed_unit}]]
+  }
+} else {
+  # derive the global-route estimate's layer RC
+  # Each net's routed capacitance is fitted to its guide length on every layer. Guides run from
+  # the middle of one routing cell to the next, so they overstate a short net by about 1 fF,
+  # which no layer value can take out. Each net is weighted by the inverse square root of its
+  # capacitance, so that neither the many short nets of a logic path nor the few long ones
+  # decide the fit alone. On the 1.1 layout an unweighted fit left the global-route estimate
+  # 0.17 ns pessimistic on average and an inverse fit 0.11 ns optimistic, where this one left
+  # 0.06 ns. Resistance, weighted by capacitance as for placement, is fitted to the lengths and
+  # to the vias of the guides, with one value for every via, since the kit gives them all the
+  # same resistance.
+  set capacitance_rows {}
+  set resistance_rows {}
+  foreach row $rows {
+    lassign $row - - - - routed_capacitance - routed_resistance pin_resistance vias layer_lengths
+    lappend capacitance_rows [list [expr {1.0 / sqrt(max($routed_capacitance, 0.5e-3))}] $routed_capacitance {*}$layer_lengths]
+    lappend resistance_rows [list $routed_capacitance [expr {$routed_resistance - $pin_resistance}] {*}$layer_lengths $vias]
+  }
+  set capacitances [least_squares $capacitance_rows]
+  set resistances [least_squares $resistance_rows]
+  if {![llength $capacitances] || ![llength $resistances]} {
+    fail "the guides of the path nets do not cover every routing layer"
+  }
+  set lines {}
+  set nominal_lines {}
+  foreach layer $routing_layers capacitance $capacitances resistance [lrange $resistances 0 end-1] {
+    set index [lsearch $routing_layers $layer]
+    set total [tcl::mathop::+ 0.0 {*}[lmap row $rows {lindex $row end $index}]]
+    puts [format "rc-calibrate: %s %.0f um of guides, %.3f ohm/um and %.4f fF/um estimated, %.3f ohm/um and %.4f fF/um fitted" \
+      [$layer getName] $total [expr {[est::layer_resistance $layer $scene] * 1e-6}] \
+      [expr {[est::layer_capacitance $layer $scene] * 1e9}] [expr {$resistance * 1e3}] [expr {$capacitance * 1e3}]]
+    if {$capacitance <= 0 || $resistance <= 0} {
+      fail "the fit gives [$layer getName] no positive resistance or capacitance"
+    }
+    lappend lines [format "set_layer_rc -layer %s -resistance %.4E -capacitance %.4E" [$layer getName] $resistance $capacitance]
+    lappend nominal_lines [format "set_layer_rc -layer %s -resistance %.4E -capacitance %.4E" [$layer getName] \
+      $resistance [expr {$capacitance / $routed_unit}]]
+  }
+  set via_resistance [lindex $resistances end]
+  puts [format "rc-calibrate: vias %.1f ohm fitted" [expr {$via_resistance * 1e3}]]
+  if {$via_resistance <= 0} {
+    fail "the fit gives the vias no positive resistance"
+  }
+  foreach layer $via_layers {
+    lappend lines [format "set_layer_rc -via %s -resistance %.4E" [$layer getName] $via_resistance]
+    lappend nominal_lines [lindex $lines end]
+  }
+}
+
+# print the derived settings
+puts "rc-calibrate: derived for the $corner corner of [file tail $routed_spef]"
+puts [join $lines \n]
+puts "rc-calibrate: derived at nominal capacitance, its *C_UNIT of $routed_unit pF taken out"
+puts [join $nominal_lines \n]
