@@ -185,3 +185,21 @@ eco-metal:
 	  $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/eco_metal.tcl > $(ECO_BUILD)/logs/eco_metal.log 2>&1 \
 	  || (tail -25 $(ECO_BUILD)/logs/eco_metal.log; rm -f $(ECO_BUILD)/6_final.*; exit 1)
 	grep -E "^(ECO|Report):" $(ECO_BUILD)/logs/eco_metal.log
+
+# time a metal-only change in both modes at every corner
+# ECO_NETS names nets whose paths are reported on their own. Any negative slack fails.
+.PHONY: eco-metal-timing
+eco-metal-timing:
+	@test -f $(ECO_BUILD)/6_final.odb || (echo "eco-metal-timing: $(ECO_BUILD)/6_final.odb is missing"; exit 1)
+	for mode in func shift; do for corner in slow typ fast; do \
+	  ECO_BUILD=$(ECO_BUILD) ECO_MODE=$$mode ECO_CORNER=$$corner IPM_ROOT=$(IPM_ROOT) ECO_NETS="$(ECO_NETS)" \
+	    openroad -exit -no_init -no_splash -threads 2 $(FLOW_DIR)/scripts/eco_metal_timing.tcl \
+	    > $(ECO_BUILD)/logs/timing_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@status=0; for mode in func shift; do for corner in slow typ fast; do \
+	  log=$(ECO_BUILD)/logs/timing_$${mode}_$$corner.log; \
+	  line=$$(grep "^ECO_TIMING " $$log) || { echo "eco-metal-timing: FAIL ($$log has no result)"; grep FAIL $$log; status=1; continue; }; \
+	  echo "$$line"; \
+	  echo "$$line" | awk '{ exit !($$5 < 0 || $$6 < 0 || $$8 < 0 || $$9 < 0) }' && status=1; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "eco-metal-timing: PASS"; else echo "eco-metal-timing: FAIL"; fi; exit $$status

@@ -65,7 +65,7 @@ export PORT_BUFFER = sg13g2_buf_4
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_WIRE_LENGTH = 1000
-export OPENROAD_THREADS = 4
+export OPENROAD_THREADS = 8
 
 # spare cells
 # Each entry is kind:cell, and the spares are named SPARE_PREFIX, the cluster's number and the kind.

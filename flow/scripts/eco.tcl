@@ -65,7 +65,7 @@ foreach net [$block getNets] {
 # repair on the extracted parasitics
 # The incremental global route keeps the routes of the nets that the repair does not touch.
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_electrical
 
 # strengthen the buffers that the repair added
 # The repair sizes a new buffer for the estimated wire of its net, but the buffer then drives
@@ -131,13 +131,12 @@ foreach driver [violating_drivers] {
   incr split
 }
 puts "ECO: $split nets over their slew or capacitance limit split by a buffer"
-# The second round sizes and swaps pins only. Its buffering rebuilt nets from the global routes
-# of the first round, and on the release layout it stopped on one of them (RSZ-0074).
-if {$from eq "5_route"} {
-  repair_setup $::env(ECO_SETUP_MARGIN)
-} else {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
-}
+# Setup is repaired by sizing alone. On the routed layout the incremental global route stopped on
+# buffering (RSZ-0074 in the second round of rel-1.1) and on pin swaps (GRT-0703 in the first
+# round of dev-1.2b, also with buffering skipped), so both are left to the stages before detailed
+# routing.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap \
+  -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 # legalize new and resized cells alone
