@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by reading alone, for
 failures in ordinary operation, at limits, on errors and at mode changes, and
-against its budgets. A second reading added cases 11 to 15, and the work
-on release 1.1 added cases 16 and 17. Each row gives the
+against its budgets. A second reading added cases 11 to 15, the work
+on release 1.1 added cases 16 and 17, and the reading of release 1.1 and of
+the plan for release 1.2 added cases 18 to 26. Each row gives the
 failing case, its severity, the fix now in :doc:`plan`, and the test or run
 that covers it. Bench runs are named by their plusargs and test vectors by
 their folder under ``tests/cases``.
@@ -147,3 +148,79 @@ their folder under ``tests/cases``.
        ``make final-floorplan`` (spare flops off the chains);
        ``make eco-metal`` and ``signoff/ipm_metal_eco.toml`` (trial
        change)
+   * - 18
+     - The 116 spare flops took ``clk`` through a free-running buffer and
+       subtree, which switched at every edge and drew 2.2 mW at every load,
+       so idle power reached 13.8% and 25% bursts 38.9% of full load.
+     - medium
+     - The spare flops take ``clk`` through ``spare_clock_gate``, a
+       ``sg13g2_slgcp_1`` whose enable comes from a flop on the free clock
+       with its D tied low. A metal-only change moves that tie to turn the
+       spare clock on.
+     - ``make power-report`` (spares row at most 0.05 mW);
+       ``make gated-flops`` and ``make final-floorplan`` (spare gate, each
+       seen failing on a bypassing flop and on an enable held high)
+   * - 19
+     - Setup margin fell to +0.064 ns on clock-gate enables. The constraints
+       stated no slew limit, so a ``sg13g2_a221oi_1`` drove 71 fF at
+       1.43 ns; the flow's wire estimate was 0.38 ns optimistic; and the
+       tree builder moved unit gates up to 470 um away from their enable
+       logic.
+     - medium
+     - A 0.87 ns slew limit in both modes, wire and layer RC calibrated on
+       the routed extraction, clock gates held in place while the tree is
+       built, and setup repaired to 0.15 ns before detailed routing.
+     - ``signoff`` (setup and electrical); ``make rc-calibrate``
+   * - 20
+     - The metal-only trial ran on a development layout with one inverter
+       and no spare flop, and ``[frozen]`` counted one rerouted net that
+       was never named.
+     - low
+     - The trial runs on the release layout, uses a spare flop inside
+       ``clk`` and turns the spare clock on, and every net that
+       ``[frozen]`` counts is named.
+     - ``runs/metal-eco-trial.rst`` (``make eco-metal``,
+       ``make eco-metal-timing``, ``signoff/ipm_metal_eco.toml``)
+   * - 21
+     - No single ``make signoff`` built release 1.1 from an empty folder,
+       because a flow script changed while the build ran.
+     - low
+     - Release 1.2 is built twice from empty folders, the second time from
+       the release commit itself.
+     - the second clean build (``rel-1.2`` in ``runs/README.rst``)
+   * - 22
+     - A tie cell on the spare gate's enable is a constant to the timer,
+       which then leaves the 116 spare flops unclocked in both modes.
+     - high
+     - The enable comes from a flop whose D is tied low, which the timer
+       does not treat as a constant.
+     - the flow's ``check_setup`` at every stage; ``signoff``
+       (``constrained``, ``clocks``)
+   * - 23
+     - The first clean build of a release carries the previous release's
+       views and records, so it cannot pass ``rebuilt`` and ``record``.
+     - low
+     - The views and records of the first build are committed, and a
+       second clean build of that commit is the release build.
+     - the second clean build (``rel-1.2``)
+   * - 24
+     - A slew limit on clock paths alone would not be checked by sign-off.
+     - low
+     - The limit is set on the whole design, so clock pins are held to the
+       same 0.87 ns as data pins, and the clock tree is further held to
+       sign-off's own clock-pin slew limit.
+     - ``signoff`` (``electrical``, ``clocks``)
+   * - 25
+     - The power targets of release 1.2 rested on the spare subtree's share
+       of the 1.1 clock power, which had been assigned by reasoning.
+     - low
+     - The subtree was measured on the 1.1 layout before the release
+       build: 1.616 mW in its buffers and 0.583 mW in the spare flops' clock
+       pins at every load, which leaves idle at 5.5% of full load.
+     - the measurement in ``runs/release-1.2.rst``
+   * - 26
+     - A trial change that retimes a bit through a ``clk`` spare flop into
+       an ``axil_clk`` register or port has about 0.07 ns of budget.
+     - low
+     - The trial stays inside ``clk``, between two ``clk`` registers.
+     - ``make eco-metal-timing`` on the trial (both modes, every corner)
