@@ -335,6 +335,22 @@ proc earlier_net {iterm mean step} {
   }
   return $chosen
 }
+# the clock gate that a register's clock passes last, through buffers alone
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$inst findITerm X] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return NULL
+}
 set sinks {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -352,6 +368,7 @@ foreach inst [port_registers {^(clk|axil_clk|rst_n|axil_rst_n|scan_en|test_mode)
 set port_clock_pins [clocked_pins $port_clock_pins]
 set target $::env(PORT_SKEW_TARGET)
 set chains {}
+set moved_gates {}
 set count 0
 for {set round 0} {$round < 20} {incr round} {
   estimate_parasitics -placement
@@ -405,6 +422,35 @@ for {set round 0} {$round < 20} {incr round} {
       odb::dbInst_destroy [$old_driver getInst]
       odb::dbNet_destroy $old_net
     }
+    incr count
+    set changed 1
+  }
+
+  # move the clock gate of a late group that has already moved up
+  # Behind a unit's inner gate a group can reach the gate's own output and still be late, since
+  # the gate hangs at a leaf of its unit's subtree. On dev-1.2b three registers stayed late that
+  # way and u_projection.cursor_x[24] signed off 0.537 ns after the mean. The gate's clock pin
+  # then takes its own buffer up the unit's branch, which brings every register behind it earlier.
+  dict for {driver group} $late {
+    if {![dict exists $chains $driver]} continue
+    set gate [clock_gate_of [lindex $group 0]]
+    if {$gate eq "NULL" || [dict exists $moved_gates [$gate getName]]} continue
+    set gate_clock [$gate findITerm CLK]
+    set excess [expr {[get_property [iterm_pin [lindex $group 0]] arrival_max_rise] - [dict get $late_means $driver]}]
+    set gate_target [expr {[get_property [iterm_pin $gate_clock] arrival_max_rise] - $excess}]
+    set net [earlier_net $gate_clock $gate_target $::env(PORT_DRIVER_STEP)]
+    if {$net eq "NULL" || $net eq [$gate_clock getNet]} continue
+    lassign [$gate getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(PORT_DRIVER_CELL) \
+      -load_pins [list [iterm_pin $gate_clock]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_gate_$count -net_name port_gate_$count]]
+    [[$inserted findITerm X] getNet] setSigType CLOCK
+    set input [$inserted findITerm A]
+    $input disconnect
+    $input connect $net
+    puts "Clock: [$gate getName] moves up to [$net getName] for [llength $group] late port registers"
+    dict set moved_gates [$gate getName] 1
     incr count
     set changed 1
   }
