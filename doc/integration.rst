@@ -327,12 +327,21 @@ cluster holds ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_2``,
 its own. The 580 spares take 15,063 um2 with their tie cells.
 
 Every input of a spare is tied: ``RESET_B`` high, every other input low.
-Outputs are open. The spare flops take ``clk`` through their own buffer
-(``spare_clock``) and are timed like every other register on ``clk``, but
-belong to no scan chain, so their ``SCE`` stays tied low. Every spare is
-fixed in place from placement on, and the gates and tie cells also carry
-dont_touch. The flops and ``spare_clock`` do not, because the tree builder
-must connect them.
+Outputs are open. The spare flops belong to no scan chain, so their ``SCE``
+stays tied low. Every spare is fixed in place from placement on, and the
+gates and tie cells also carry dont_touch. The flops do not, because the tree
+builder must connect them.
+
+The spare flops take ``clk`` through their own clock gate,
+``spare_clock_gate`` (``sg13g2_slgcp_1``, the cell of the unit gates), placed
+near the middle of the clusters, and a subtree of their own below it. The
+gate's enable comes from ``spare_clock_enable``, a ``sg13g2_sdfrbpq_1`` on the
+free ``clk`` tree whose ``D``, ``SCD`` and ``SCE`` are tied low and whose
+``RESET_B`` is tied high, so the enable goes low at the first ``clk`` edge and
+stays low. The timer does not treat a flop's output as a constant, so the
+spare flops are clocked, balanced and timed in both modes like every other
+register, but they do not switch. The gate's ``SCE`` is tied low, so scan
+shift does not open it either.
 
 ``views/ipm_spares.csv`` lists every spare with its cell, location,
 orientation and state. ``make views`` writes it from the final layout and
@@ -355,6 +364,31 @@ layout with::
 whose ``[frozen]`` section holds the ports, pins, outline, placement, clock
 tree and base layers to the signed-off layout. ``runs/metal-eco-trial.rst``
 records one such change.
+
+Time the changed layout in both modes at the slow, typical and fast corners
+with::
+
+   make eco-metal-timing ECO_BUILD=build/ipm-change ECO_NETS="net1 net2"
+
+which reports the worst paths of each session and every path through the
+nets named in ``ECO_NETS``, and fails on any negative slack.
+
+To turn the spare clock on, move ``spare_clock_enable/D`` from the net
+``spare_clock_low`` to ``spare_clock_high``, the high tie next to it::
+
+   eco_connect spare_clock_enable D spare_clock_high
+
+The enable flop has no reset, so the enable rises at the first ``clk`` edge
+and the spare clock runs from the next one. ``make gated-flops`` and
+``make final-floorplan`` then fail on purpose, since they hold a released
+layout to an enable tied low. With the subtree switching, the typical corner draws about
+2.2 mW more at every load (1.6 mW in the subtree's buffers and 0.6 mW in the
+spare flops' clock pins, measured on release 1.1's layout), which takes idle
+power from about 5% to about 14% of full load. After such a change, time
+every path that ends on a spare flop's ``D`` or starts at its ``Q``, and
+check hold in particular: the spare subtree is built apart from the unit
+subtrees, so the spare flops' clock can lead or lag a nearby register's by a
+few tenths of a nanosecond.
 
 Views
 -----

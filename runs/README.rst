@@ -181,6 +181,44 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 0
      - 0
      - 897,796
+   * - ``dev-1.2``
+     - working tree with the spare clock gate, the 0.87 ns slew limit and
+       8 threads (477f24d and the limit of 4cf6c8d)
+     - global route, stopped while repairing
+     - +0.129 (placement estimate)
+     - 0
+     - -0.413 (slow, after the tree)
+     - 9
+     - not run
+     - 899,215 (tree)
+   * - ``dev-1.2b``
+     - working tree with the flow inputs of a6af85c; the ECO stopped twice
+       (GRT-0703) before its settings reached a6af85c's
+     - final layout; own sign-off dry run
+     - +0.075
+     - 0
+     - +0.014 (fast)
+     - 0
+     - 0
+     - 918,085
+   * - ``dev-1.2c``
+     - ``dev-1.2b`` placement, setup repaired to 0.15 ns before routing
+     - final layout
+     - -0.022
+     - -0.022
+     - +0.037 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - ``dev-1.2d``
+     - ``dev-1.2c`` with clock gates held in place during the tree
+     - global route, stopped at -0.753
+     - -0.753
+     - not recorded
+     - +0.050
+     - 0
+     - not run
+     - not recorded
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing

@@ -1,14 +1,14 @@
 # trial metal-only change
-# Delays the projection's product valid bit by one cycle through the spare flop nearest its
-# register, and turns the spare clock on by moving the D pin of its enable flop from the low tie
-# to the high one. The change only exercises the metal-only stage and is not part of any release.
+# Delays the window's first-row flag by one cycle through the spare flop nearest its register,
+# and turns the spare clock on by moving the D pin of its enable flop from the low tie to the
+# high one. The change only exercises the metal-only stage and is not part of any release.
 # Both registers are on clk, so the bit never crosses to axil_clk.
 
 # find the register and the nearest free spare flop
 set block [ord::get_db_block]
-set register [$block findInst {u_projection.u_scale.product_valid$_DFF_PN0_}]
+set register [$block findInst {u_projection.u_window.rows_first$_DFF_P_}]
 if {$register eq "NULL"} {
-  puts "Error: the product valid register is missing"
+  puts "Error: the first-row flag register is missing"
   exit 1
 }
 lassign [$register getLocation] register_x register_y
@@ -29,8 +29,13 @@ puts [format "ECO: %s lies %.1f um from the register" $nearest [expr {double($be
 # turn the spare clock on
 eco_connect $::env(SPARE_PREFIX)clock_enable D $::env(SPARE_PREFIX)clock_high
 
-# put the spare flop in front of the register's data pin
+# put the spare flop and its cluster's buffer in front of the register's data pin
+# The spare flops' subtree is built apart from the window's, and straight from the spare flop the
+# new path missed hold by 0.020 ns at the fast corner on dev-1.2b. The spare buffer adds the delay.
+set buffer [regsub {_flop_\d+$} $nearest _buffer]
 set data [[$register findITerm D] getNet]
 eco_connect $nearest D [$data getName]
-eco_connect $nearest Q eco_product_valid_delayed
-eco_connect [$register getName] D eco_product_valid_delayed
+eco_connect $nearest Q eco_rows_first_spare
+eco_connect $buffer A eco_rows_first_spare
+eco_connect $buffer X eco_rows_first_delayed
+eco_connect [$register getName] D eco_rows_first_delayed
