@@ -48,24 +48,24 @@ which holds the required window with the margin shown.
      - ``axil_clk`` min / mean / max
      - ``axil_clk`` may arrive
    * - slow
-     - 1.244 / 3.561 / 4.772 ns
-     - 2.813 / 3.647 / 3.778 ns
-     - 1.407 ns before to 1.168 ns after ``clk``
+     - 1.233 / 3.838 / 5.473 ns
+     - 2.787 / 3.673 / 3.909 ns
+     - 1.062 ns before to 1.159 ns after ``clk``
    * - typical
-     - 0.772 / 2.186 / 2.902 ns
-     - 1.731 / 2.245 / 2.326 ns
-     - 0.843 ns before to 0.692 ns after
+     - 0.753 / 2.350 / 3.329 ns
+     - 1.716 / 2.263 / 2.402 ns
+     - 0.628 ns before to 0.702 ns after
    * - fast
-     - 0.495 / 1.409 / 1.864 ns
-     - 1.151 / 1.488 / 1.537 ns
-     - 0.564 ns before to 0.413 ns after
+     - 0.485 / 1.511 / 2.129 ns
+     - 1.139 / 1.499 / 1.584 ns
+     - 0.403 ns before to 0.445 ns after
 
-``make clock-budget`` computes this table from the final layout and fails
-when either side of the range is narrower than 0.3 ns. The figures are from
-the release run ``rel-1.1``. The fast corner is the tightest, with 0.113 ns
-to spare late (hold from ``clk`` into the status register
-``u_regs.core_running``) and 0.264 ns early (hold from ``axil_clk`` into the
-frame parameters). The early end of ``clk`` belongs to
+``make clock-budget`` computes this table from the final layout and fails when
+either side of the range is narrower than 0.3 ns. The figures are from the
+first clean build ``rel-1.2a`` of release 1.2. The fast corner is the
+tightest, with 0.103 ns to spare early (hold from ``axil_clk`` into
+``u_regs.axil_phase_seen``) and 0.145 ns late (hold from ``clk`` into the
+status register ``u_regs.core_running``). The early end of ``clk`` belongs to
 registers on the free trunk near the root, such as the core reset
 synchronizers and the register block.
 
@@ -182,9 +182,10 @@ the figures below hold wherever your TopMetal2 straps cross the block.
 Further connections along a strap are allowed and can only lower the drop.
 
 ``make power-report`` gives the power of the final netlist with its extracted
-parasitics and the testbench's activity. The figures are in mW, from the
-release build ``rel-1.1``. Clock tree counts the clock buffers and the clock
-gates, and SRAM the eight macros as their Liberty models estimate them.
+parasitics and the testbench's activity. The figures are in mW, from the first
+clean build ``rel-1.2a`` of release 1.2. Clock tree counts the clock buffers
+and the clock gates, and SRAM the eight macros as their Liberty models
+estimate them.
 
 .. list-table::
    :header-rows: 1
@@ -198,52 +199,51 @@ gates, and SRAM the eight macros as their Liberty models estimate them.
      - Total
    * - Workload
      - typical, 1.20 V, 25 C
-     - 9.11
-     - 5.09
-     - 10.76
+     - 8.44
+     - 5.03
+     - 9.42
      - 10.89
-     - 35.85
+     - 33.78
    * - Idle
      - typical
-     - 0.70
+     - 0.12
      - 0.02
-     - 2.73
+     - 1.15
      - 0.01
-     - 3.45
+     - 1.30
    * - 25% bursts
      - typical
-     - 3.13
-     - 1.45
-     - 5.12
+     - 2.52
+     - 1.43
+     - 3.63
      - 0.96
-     - 10.66
+     - 8.55
    * - Workload
      - slow, 1.08 V, 125 C
-     - 7.66
-     - 4.27
-     - 8.86
+     - 7.12
+     - 4.22
+     - 7.76
      - 8.84
-     - 29.63
+     - 27.93
    * - Workload
      - fast, 1.32 V, -40 C
-     - 10.88
-     - 6.06
-     - 12.84
+     - 10.10
+     - 6.00
+     - 11.24
      - 14.27
-     - 44.05
+     - 41.60
 
-The spare flops and their clock buffer and subtree run at every ``clk``
-edge, idle included. At the typical corner the spare flops draw 0.60 mW, and
-the clock tree draws 1.50 mW more at idle than in release 1.0. The spares'
-subtree is the only branch added outside the unit clock gates, so most of
-that rise is likely its own, though it was not measured apart.
+The spare clock is gated off, so the spares row of the report, which holds
+the spare cells, their clock gate, its enable flop and the subtree below the
+gate, draws 0.007 mW at the typical corner in every run. In release 1.1 the
+free-running spare subtree and flops drew 2.2 mW at every load.
 
-The release build's sign-off reads the same workload at the typical corner as
-35.39 mW (24.57 mW in cells and 10.82 mW in the SRAMs). The difference comes
+Sign-off reads the same workload on ``rel-1.2a`` at the typical corner as
+33.36 mW (22.53 mW in cells and 10.82 mW in the SRAMs). The difference comes
 from the cell Liberty revision that each reads and from the activity window,
 which is the whole run for sign-off and the steady frames for the report. Plan
-for the fast corner's 44.0 mW. With the workload's 35.39 mW at the
-typical corner, sign-off finds this static drop from the strap ends:
+for the fast corner's 41.6 mW. With the workload's 33.36 mW at the typical
+corner, sign-off finds this static drop from the strap ends:
 
 .. list-table::
    :header-rows: 1
@@ -252,11 +252,11 @@ typical corner, sign-off finds this static drop from the strap ends:
      - Worst drop
      - Where
    * - ``VDD``
-     - 2.94 mV (0.245%)
-     - about (1264, 907) um, beside the notch's inner corner
+     - 3.16 mV (0.264%)
+     - about (1124, 657) um, under the pyramid's clock tree
    * - ``VSS``
-     - 2.85 mV (0.237%)
-     - about (1360, 918) um
+     - 2.96 mV (0.246%)
+     - about (1152, 753) um
 
 Your grid's drop up to the strap ends adds to these figures, so budget the
 two together.
@@ -465,9 +465,8 @@ outline or any pin's name, layer, side or rectangle differs from release
 It then times each model in a wrapper with the specification's port budgets,
 with ``sg13g2_buf_4`` driving the clock pins, and compares the worst setup
 and hold slack of every port group with those of the block's netlist and
-parasitics at the same corner, with and without the derate. All 144 pairs
-lie within 20 ps on the views of the release build ``rel-1.1``, 18 ps at
-worst. Note that the input check values are set from the block's own port
+parasitics at the same corner, with and without the derate. All 144 checks
+pass on the views of release 1.2, whose 132 slack pairs lie within 17 ps. Note that the input check values are set from the block's own port
 slacks when the models are written, so for inputs the check confirms that
 the values and the reference arrivals fit together rather than an
 independent extraction. ``runs/views-1.1.rst`` records the views and the

@@ -874,11 +874,19 @@ Outputs are left open. The cells are named ``spare_<cluster>_<kind>``, with
 clusters numbered from the southwest, column by column. The 580 spares are
 1.1% of the logic cells and take 15,063 um2 with their tie cells.
 
-The spare flops take ``clk`` through one buffer of their own,
-``spare_clock``, and get a subtree of their own. Hung directly on the port
-net, they joined the unit gates on the root and moved the mean arrival at the
-slow corner from 3.22 to 3.86 ns. They never join a scan chain. Gates and tie
-cells carry dont_touch. The flops and ``spare_clock`` do not, because the
+The spare flops take ``clk`` through a clock gate of their own,
+``spare_clock_gate``, and get a subtree of their own. Hung directly on the
+port net, they joined the unit gates on the root and moved the mean arrival
+at the slow corner from 3.22 to 3.86 ns. The gate is the unit gates' cell,
+``sg13g2_slgcp_1``, placed near the middle of the clusters with its ``SCE``
+tied low. Its enable comes from ``spare_clock_enable``, a scan flop on the
+free ``clk`` tree whose ``D``, ``SCD`` and ``SCE`` are tied low and whose
+``RESET_B`` is tied high, so the spare subtree is built and timed in both
+modes but does not switch. A tie cell on the enable itself would be a
+constant to the timer, which would then leave the spare flops unclocked.
+Moving the enable flop's ``D`` to the high tie next to it turns the spare
+clock on in metal alone. The spare flops never join a scan chain. Gates and
+tie cells carry dont_touch. The flops and the clock gate do not, because the
 tree builder must reconnect them and stops on a dont_touch instance
 (ODB-0370).
 
@@ -912,17 +920,25 @@ registers hang on the free trunk and arrived up to 1.03 ns early on
 ``ipm-c3``. The flow finds the registers that take data from an input or
 drive an output through logic alone (clock, reset, scan-enable and
 test-mode ports left out) and gives each group of early ones on a leaf net a
-``sg13g2_buf_2`` of its own, then ``sg13g2_dlygate4sd3_1`` delay cells ahead of it while the group is
-more than 0.5 ns early and buffers after that, until every one is within
-0.3 ns of the mean at the slow corner. The SDC is read again at that point,
+``sg13g2_buf_2`` of its own, then ``sg13g2_dlygate4sd3_1`` delay cells ahead
+of it while the group is more than 0.5 ns early and buffers after that, until
+every one is within 0.3 ns of the mean at the slow corner. A late group moves
+up its branch to the first net that brings it to the mean. Behind an inner
+gate of a unit, which hangs at a leaf of the unit's subtree, a group can
+reach the gate's own output and still be late, and then the gate's clock pin
+takes a buffer from an earlier net of the unit's branch. The SDC is read again at that point,
 so the port budgets count from the trees' mean arrival.
 
 Repair
 ------
 
-Placement puts a ``sg13g2_buf_4`` beside every port except the clocks, sets
-the fanout limit of eight, and repairs slew and capacitance with a 20% margin
-and every wire over 1,000 um. The routed nets detour around the SRAMs, so
+Both modes' constraints limit slew to 0.87 ns, a tenth of the ``clk``
+period and well inside the cells' characterised range. Placement puts a
+``sg13g2_buf_4`` beside every port except the clocks, sets the fanout limit
+of eight, and repairs slew and capacitance with a 20% margin and every wire
+over 1,000 um. Every repair releases ``scan_en`` and ``test_mode`` from case
+analysis for its run, because it skips nets held constant and their fanout
+trees would otherwise keep slow edges. The routed nets detour around the SRAMs, so
 without the margins the estimate at placement left nets that the extracted
 layout found over their limits. Setup repair at the clock tree and the
 global route removes every string of three or more single-fanout rebuffer
@@ -932,11 +948,19 @@ it changes from a placement estimate, raises every buffer that its repair adds
 to ``sg13g2_buf_8``, and splits any net still over its slew or capacitance
 limit with one ``sg13g2_buf_8`` a quarter of the way from its driver to its
 loads, because the repair cannot rebuild a net's tree from extracted
-parasitics. A second ECO round repairs on the first round's extraction with
-sizing and pin swaps alone, because its buffering stopped on nets that the
-first round had routed again (RSZ-0074). Both rounds aim setup at 0.15 ns,
-and transfers between ``clk`` and ``axil_clk`` at 0.03 ns above the hold
-margin.
+parasitics. Both ECO rounds repair setup by sizing alone, because buffering and pin
+swaps on the routed layout stopped the incremental global route (RSZ-0074,
+GRT-0703). Both aim setup at 0.15 ns, and transfers between ``clk`` and
+``axil_clk`` at 0.03 ns above the hold margin. A round does nothing when
+setup and hold are both positive, so a routed layout just above zero keeps
+its slack.
+
+The estimates that every stage before detailed routing repairs against use
+wire and layer RC fitted to the routed extraction by ``make rc-calibrate``
+(``flow/scripts/rc.tcl``). Over the 50 worst setup endpoints of release 1.1
+the placement estimate then agrees with the routed slack within 0.05 ns on
+average, against 0.375 ns optimistic with the platform's values, though
+single endpoints still miss by up to 0.36 ns.
 
 Timing budgets
 --------------

@@ -219,6 +219,35 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 0
      - not run
      - not recorded
+   * - ``dev-1.2e``
+     - ``rel-1.2a``'s placement with a buffer on every clock-gate enable over
+       100 um from its gate
+     - global route, stopped in detailed routing
+     - +0.044 (global route)
+     - 0
+     - +0.060 (slow, global route)
+     - 0
+     - not run
+     - not recorded
+   * - ``rel-1.2a``
+     - f03a15f from an empty build folder; views committed as b29ee8c
+     - ``--record``, SIGNOFF PASS
+     - +0.002
+     - 0
+     - +0.044 (typical)
+     - 0
+     - 0
+     - 915,512
+   * - ``rel-1.2``
+     - a1c90da from an empty build folder
+     - ``make signoff``, not finished at this commit; placement byte for
+       byte that of ``rel-1.2a``
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -240,12 +269,15 @@ runs. The records of the runs that decided something are:
 * ``release-1.0.rst``: the release run ``rel-1.0`` of commit 82ff3c4.
 * ``views-1.1.rst``: the release 1.1 views, the timing models without a
   clock driver and the LEF compare with release 1.0.
-* ``metal-eco-trial.rst``: one metal-only change with a spare inverter, on
-  ``dev-eco2``.
+* ``metal-eco-trial.rst``: one metal-only change with a spare flop and a
+  spare buffer, which turns the spare clock on, on ``rel-1.2a``'s layout.
+  The earlier trial with a spare inverter on ``dev-eco2`` is in the history
+  of that file.
 * ``release-1.1.rst``: the release build ``rel-1.1`` and what moved its
   figures.
+* ``release-1.2.rst``: the two clean builds ``rel-1.2a`` and ``rel-1.2``,
+  the spare subtree measured on ``rel-1.1``, the setup attempts
+  ``dev-1.2`` to ``dev-1.2e`` and the parasitics calibration ``rc-rel11``.
 
 ``signoff.csv`` is written by ``signoff run --record``; the committed one
-holds the figures of the ``--record`` run on the ``rel-1.1`` build at
-bbff9cf, which the whole run and the ``--release`` run at c0657dc matched
-within 2%.
+holds the figures of the ``--record`` run on ``rel-1.2a`` at b29ee8c.

@@ -8,52 +8,56 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: released (1.1).** The RTL is frozen at commit ec2a9e0. Release
-1.1 is commit c0657dc, a drop-in for release 1.0 (commit 82ff3c4) with the
-same outline, pins and port budgets. It lets `axil_clk` arrive up to 0.3 ns
-either side of `clk`, adds spare cells for metal-only changes, and writes the
-timing models without a driver on the clock ports. Its release build gave
-SIGNOFF PASS in the whole run and with `--release`, in both modes at every
-corner, and the own scripts passed. `runs/release-1.1.rst` records the build
-and what stays open, and `runs/release-1.0.rst` the previous release.
+**Status: release 1.2 in sign-off.** The RTL is frozen at commit ec2a9e0.
+Release 1.2 is commit a1c90da, a drop-in for releases 1.0 (82ff3c4) and 1.1
+(c0657dc) with the same outline, pins, pin order and port budgets. It gates
+the spare flops' clock off, states a slew limit in both modes, and calibrates
+the flow's wire estimate on the routed extraction. Its first clean build,
+`rel-1.2a`, gave SIGNOFF PASS in its `--record` run, and the own scripts
+passed on its layout. The second clean build, `rel-1.2`, runs one
+`make signoff` on the release commit from another empty folder and then
+`--release`; it had reproduced the first build's placement byte for byte and
+was still running at this commit. `runs/release-1.2.rst` records the builds,
+the figures and what stays open.
 
-![Routed and filled layout of release 1.1: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
+![Routed and filled layout of release 1.2: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
 ## Targets and measured results
 
-Every figure below comes from the release build `rel-1.1` of commit c0657dc:
-the whole `signoff` run of `make signoff`, which matched the recorded
-`runs/signoff.csv` (from the `--record` run on the same build), the
-`--release` run, and the own scripts that `make signoff` ran on the final
-netlist and database. The figures of release 1.0 are in `runs/release-1.0.rst`.
+Every figure below comes from the first clean build `rel-1.2a` of the
+release's flow inputs: its `--record` run, which wrote `runs/signoff.csv`,
+and the own scripts that `make signoff` runs, run on its final netlist and
+database. The figures of releases 1.0 and 1.1 are in `runs/release-1.0.rst`
+and `runs/release-1.1.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.064 ns (TNS 0) in `func` and +1.717 ns in `shift` at the slow corner; hold +0.051 ns at worst (fast corner); every mode and corner met | `signoff` |
-| `clk` to `axil_clk` window | `axil_clk` from 0.3 ns before to 0.3 ns after `clk` at every corner | met in both modes at every corner; at the fast corner 0.264 ns to spare early and 0.113 ns late | `signoff`, `make clock-budget` |
-| Port registers | within 0.5 ns of the mean clock arrival | 0.400 ns at worst (slow corner, `clk`), 0.287 ns on `axil_clk` | `signoff` |
-| Clock-pin slew, typical corner | at most 150 ps | 94.3 ps | `signoff` |
+| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.002 ns (TNS 0) in `func` and +1.956 ns in `shift` at the slow corner; hold +0.044 ns at worst (typical corner); every mode and corner met. The release asked +0.10 ns of setup, which stays open | `signoff` |
+| Slew | at most 0.87 ns (both modes' constraints) and the library's limits | no pin over at any corner | `signoff` |
+| `clk` to `axil_clk` window | `axil_clk` from 0.3 ns before to 0.3 ns after `clk` at every corner | met in both modes at every corner; at the fast corner 0.103 ns to spare early and 0.145 ns late | `signoff`, `make clock-budget` |
+| Port registers | within 0.5 ns of the mean clock arrival | 0.426 ns at worst (slow corner, `clk`), 0.290 ns on `axil_clk` | `signoff` |
+| Clock-pin slew, typical corner | at most 150 ps | 105.4 ps | `signoff` |
 | Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | `signoff` bench, `test=workload` |
 | 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles` |
-| Idle standard-cell power | at most 15% of full load | 13.8% (3.45 of 24.96 mW, typical corner, extracted parasitics), up from 5.6% with the spare flops' clock | `make power-ratio` |
-| 25% bursts | at most 40% of full load | 38.9% (9.70 mW) | `make power-ratio` |
-| Flops behind clock gates | at least 90% | 99.5% (5,918 of 5,945 in the final netlist, 116 unused spare flops left out) | `make gated-flops` |
+| Idle standard-cell power | at most 15% of full load (release target 7%) | 5.6% (1.29 of 22.89 mW, typical corner, extracted parasitics) | `make power-ratio` |
+| 25% bursts | at most 40% of full load (release target 35%) | 33.1% (7.59 mW) | `make power-ratio` |
+| Spare cells with their clock subtree | at most 0.05 mW at every load (release target) | 0.007 mW at the typical corner in every run, 0.009 mW at the fast corner | `make power-report` |
+| Flops behind clock gates | at least 90% | 99.5% (5,918 of 5,946 in the final netlist; the 116 spare flops, all behind the spare gate, left out as unused) | `make gated-flops` |
 | Multiplier and filter operands in empty stages | hold still | no change in the workload, idle, burst and directed runs | `make operand-check` |
-| Power on the workload | reported | 35.39 mW (24.57 mW cells, 10.82 mW SRAMs) | `signoff` |
-| Static IR drop | at most 3% per rail | 0.245% on VDD, 0.237% on VSS, fed at the strap ends | `signoff` |
-| DRC and LVS | clean | 0 violations of 862 KLayout rules; LVS clean on 189,600 instances | `signoff` |
-| Starting utilization | 52% | 52.20% of the L core, with 15,063 um2 of spares beside it (0.42%) | `make utilization` |
-| Final utilization | reported | 57.83% of the L core | `make final-floorplan` |
-| Planned size | about 31,000 cells | 41,061 logic cells, 59,601 placed cells with buffers, clock tree, repair and spares | `signoff` |
-| Spare cells | about 1% of the logic cells, within about 150 um of each | 580 spares in 58 clusters (1.1% of the logic cells), at most 141.5 um from a logic cell outside the SRAM channels | `make views` (`views/ipm_spares.csv`) |
+| Power on the workload | at most 34.0 mW at the typical corner (release target) | 33.36 mW (22.53 mW cells, 10.82 mW SRAMs) in sign-off; 33.78 mW in the power report (22.89 mW cells, 10.89 mW SRAMs) | `signoff`, `make power-report` |
+| Static IR drop | at most 3% per rail | 0.264% on VDD, 0.246% on VSS, fed at the strap ends | `signoff` |
+| DRC and LVS | clean | 0 violations of 862 KLayout rules; LVS clean on 190,678 instances | `signoff` |
+| Starting utilization | 52% | 52.20% of the L core, with 15,157 um2 of spares, the spare clock gate, its enable flop and their tie cells beside it (0.42%) | `make utilization` |
+| Final utilization | reported | 58.32% of the L core | `make final-floorplan` |
+| Planned size | about 31,000 cells | 41,061 logic cells, 60,973 placed cells with buffers, clock tree, repair and spares | `signoff` |
+| Spare cells | about 1% of the logic cells, within about 150 um of each | 580 spares in 58 clusters (1.1% of the logic cells), at most 141.5 um from a logic cell outside the SRAM channels, and the spare clock gate with its enable flop | `make views` (`views/ipm_spares.csv`) |
 | Scan chains | eight, seven on `clk` | 8 chains, longest 789 flops, every one shifts | `make scan-flush` |
 | Line and branch coverage | at least 90% each | 99.2% of lines, 98.9% of branches | `signoff` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20); the three survivors break rules that `make formal-rules` proves | `signoff`, `make formal-rules` |
 | Outline | bounding box at most 4,655,000 um2 | 4,654,535 um2 (2642.4 by 1761.48 um), LEF identical to release 1.0 | `signoff`, `make views-check` |
-| Hand-off views | rebuilt views equal the committed ones | 16 of 16 equal; 144 of 144 model port slacks within 20 ps of the block's (18 ps at worst) | `signoff`, `make views-check` |
+| Hand-off views | rebuilt views equal the committed ones | 16 of 16 equal; 144 of 144 model port checks within 20 ps of the block's (17 ps at worst) | `signoff`, `make views-check` |
 
-The run names are those of `runs/README.rst`. The setup margin of release
-1.0 (+0.122 ns) was not kept, as `runs/release-1.1.rst` explains.
+The run names are those of `runs/README.rst`.
 
 ## Using the repository
 
@@ -76,12 +80,80 @@ sign-off and judges what the flow builds.
 | `make power-report` | power by run, corner, class and unit from the testbench's activity |
 | `make clock-budget` | clock insertion at each corner and the window left between `clk` and `axil_clk`; fails below 0.3 ns either way |
 | `make eco-metal ECO_CHANGE=file.tcl` | rewires spare cells in the final database in metal alone and reroutes only the touched nets, into a build folder of its own |
+| `make eco-metal-timing ECO_BUILD=folder` | times a metal-only change in both modes at the slow, typical and fast corners, and fails on any negative slack |
+| `make rc-calibrate` | compares the flow's placement and global-route parasitics estimates with the routed extraction on the 50 worst setup endpoints, and derives the wire and layer RC that `flow/scripts/rc.tcl` sets |
 | `make views-reference` | extracts release 1.0's outline and pins from its LEF (git history needed), which `make views-check` holds the LEF to |
 | `make formal-rules` | proves the plan's rules on the setup program, the bank select and the pixel input's clock enable |
 
 Documents: `doc/plan.rst` (specification), `doc/interface.rst` (ports and
 registers), `doc/integration.rst`, `doc/design_review.rst`. Runs are recorded
 in `runs/`.
+
+## Release 1.2
+
+Release 1.2 is commit a1c90da, described above. It replaces releases 1.0
+and 1.1 in the chip without other changes: the RTL, the testbench, the
+outline, the pins, the port budgets and the clock window are the same, and
+`make views-check` holds the LEF to release 1.0's.
+
+| Change | Why |
+|---|---|
+| The spare flops take `clk` through `spare_clock_gate` (`sg13g2_slgcp_1`), whose enable comes from a flop on the free clock with its `D` tied low; a metal-only change moves that tie to turn the spare clock on | The free-running spare subtree drew 2.2 mW at every load on release 1.1, which took idle power to 13.8% and bursts to 38.9% of full load. A tie on the enable itself would leave the spare flops unclocked to the timer |
+| Both modes state `set_max_transition 0.87`, a tenth of the `clk` period, and every repair holds the scan control nets to it too | No constraint limited slew below the library's 2.507 ns, and a `sg13g2_a221oi_1` drove a clock-gate enable at 1.43 ns |
+| The flow's wire and layer RC are calibrated on the routed extraction (`make rc-calibrate`) | The placement estimate was 0.375 ns optimistic over the 50 worst endpoints, and global routing saw half of Metal5's capacitance |
+| A late port register's clock gate moves up its unit's branch when the register cannot come earlier behind it | Port registers behind the projection's inner gates stayed up to 0.537 ns after the mean |
+| The ECO repairs setup by sizing alone | Pin swaps and buffering on the routed layout stopped the incremental global route (GRT-0703, RSZ-0074) |
+| `make eco-metal-timing` times a metal-only change in both modes at every corner | The trial change on the release layout is timed there |
+
+| Figure | Release 1.0 (`rel-1.0`) | Release 1.1 (`rel-1.1`) | Release 1.2 (`rel-1.2a`) |
+|---|---|---|---|
+| Setup, `func`, slow corner | +0.122 ns | +0.064 ns | +0.002 ns |
+| Hold, worst corner | +0.022 ns (fast) | +0.051 ns (fast) | +0.044 ns (typical) |
+| `axil_clk` may arrive, fast corner | 0.352 ns before to 0.052 ns after `clk` | 0.564 ns before to 0.413 ns after | 0.403 ns before to 0.445 ns after |
+| Port skew, `clk` / `axil_clk` | 0.383 / 0.290 ns | 0.400 / 0.287 ns | 0.426 / 0.290 ns |
+| Clock-pin slew, typical | 104.4 ps | 94.3 ps | 105.4 ps |
+| Power on the workload (sign-off) | 33.06 mW | 35.39 mW | 33.36 mW |
+| Idle and 25% bursts, share of full load | 5.6% and 33.0% | 13.8% and 38.9% | 5.6% and 33.1% |
+| Standard-cell area | 879,812 um2 | 897,796 um2 | 915,512 um2 |
+| Placed cells | 58,570 | 59,601 | 60,973 |
+| Static IR drop, VDD / VSS | 0.219 / 0.217% | 0.245 / 0.237% | 0.264 / 0.246% |
+| LVS instances | 189,488 | 189,600 | 190,678 |
+
+It hands off the items listed under release 1.0, plus `views/ipm_spares.csv`
+and `views/reference/ipm_abstract.txt`.
+
+Still open at this release:
+
+* Setup in `func` at the slow corner is +0.002 ns, against the +0.10 ns
+  asked of this release and the +0.064 ns of release 1.1. Every attempt
+  left the unit clock gates' enables at the limit: their registers launch
+  about 2 ns after the gates' own clock. `runs/release-1.2.rst` (Setup margin)
+  records each attempt, and `signoff/pending` lists the item.
+* Mutants 23, 96 and 106 still survive the sign-off bench, and only
+  `make formal-rules` catches them.
+* The timing models give the clock pins one lumped capacitance, and their
+  input check values come from the block's own slacks.
+* The `--release` DRC leaves out the kit's extra rules and density; the
+  whole run ran the extra rules.
+
+## Rebuilding a release
+
+Each release is rebuilt from its commit in a fresh clone, with `build`
+pointing to an empty folder:
+
+```
+git clone <repository> ipm && cd ipm
+git checkout a1c90da     # release 1.2; c0657dc for 1.1, 82ff3c4 for 1.0
+make signoff
+```
+
+Results repeat at the commit's own thread count, which
+`OPENROAD_THREADS` in `flow/config.mk` sets: 8 for release 1.2 and 4 for
+releases 1.0 and 1.1. Release 1.1's build started empty at b87ad02 and was
+continued at c996640, which changed only the ECO script, and the stages
+before the ECO have the same inputs at c0657dc, so a clean build of c0657dc
+should give the same layout. Neither release 1.0 nor release 1.1 was rebuilt
+from its commit during the work on release 1.2.
 
 ## Release 1.1
 
