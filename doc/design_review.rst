@@ -167,10 +167,13 @@ their folder under ``tests/cases``.
        tree builder moved unit gates up to 470 um away from their enable
        logic.
      - medium
-     - A 0.87 ns slew limit in both modes, wire and layer RC calibrated on
-       the routed extraction, clock gates held in place while the tree is
-       built, and setup repaired to 0.15 ns before detailed routing.
-     - ``signoff`` (setup and electrical); ``make rc-calibrate``
+     - A 0.87 ns slew limit in both modes, and wire and layer RC calibrated
+       on the routed extraction. Holding the gates in place and a wider
+       repair margin before routing were tried and left out. The +0.10 ns
+       asked of release 1.2 was not reached (+0.002 ns) and stays open in
+       ``signoff/pending``.
+     - ``signoff`` (setup and electrical); ``make rc-calibrate``; the
+       attempts in ``runs/release-1.2.rst``
    * - 20
      - The metal-only trial ran on a development layout with one inverter
        and no spare flop, and ``[frozen]`` counted one rerouted net that
