@@ -229,6 +229,16 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 0
      - not run
      - not recorded
+   * - ``dev-1.2f``
+     - ``rel-1.2a``'s routed layout, both ECO rounds at 4 threads with the
+       ECO's exit test held to its setup and hold margins
+     - second ECO round
+     - +0.065
+     - 0
+     - +0.046 (fast)
+     - 0
+     - not run
+     - not recorded
    * - ``rel-1.2a``
      - f03a15f from an empty build folder; views committed as b29ee8c
      - ``--record``, SIGNOFF PASS

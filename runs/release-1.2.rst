@@ -248,9 +248,12 @@ release keeps ``dev-1.2b``'s settings with the moved inner gates of
 
 Two causes were found too late for this release. The ECO stops when setup
 and hold are merely positive, so on ``rel-1.2a`` its second round left
-+0.002 ns as it found it instead of repairing to its 0.15 ns margin. And the
-long wire from ``u_pyramid_gate``'s enable driver to the moved gate, which
-``dev-1.2e`` buffers, was not in the release. Either would change the flow,
++0.002 ns as it found it instead of repairing to its 0.15 ns margin. With
+the test held to the margins instead (``dev-1.2f``, the two ECO rounds rerun
+at 4 threads on ``rel-1.2a``'s routed layout), the first round again gave
++0.002 ns and the second, sizing on its extraction, +0.065 ns, still short
+of +0.10 ns. And the long wire from ``u_pyramid_gate``'s enable driver to
+the moved gate, which ``dev-1.2e`` buffers, was not in the release. Either would change the flow,
 and with it both release builds, so they are left for the next release,
 which should also decide whether the enable registers of a unit gate belong
 on the free clock.
