@@ -401,8 +401,8 @@ What was not run
 ----------------
 
 * Neither release 1.0 nor release 1.1 was rebuilt from its commit.
-* The enable buffers of ``dev-1.2e`` and an ECO that repairs to its margin
-  were not carried to a routed result.
+* The enable buffers of ``dev-1.2e`` were not carried to a routed result,
+  and ``dev-1.2f`` ran only the ECO rounds. Neither change is in the release.
 * The calibration was fitted on ``rel-1.1`` alone and checked on the 1.2
   builds only through the global-route and routed figures above, and never
   for hold, for ``shift`` or at the typical corner.
