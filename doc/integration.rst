@@ -62,12 +62,12 @@ which holds the required window with the margin shown.
 
 ``make clock-budget`` computes this table from the final layout and fails when
 either side of the range is narrower than 0.3 ns. The figures are from the
-first clean build ``rel-1.2a`` of release 1.2. The fast corner is the
-tightest, with 0.103 ns to spare early (hold from ``axil_clk`` into
-``u_regs.axil_phase_seen``) and 0.145 ns late (hold from ``clk`` into the
-status register ``u_regs.core_running``). The early end of ``clk`` belongs to
-registers on the free trunk near the root, such as the core reset
-synchronizers and the register block.
+release build ``rel-1.2``, whose layout equals that of the first clean build
+``rel-1.2a``. The fast corner is the tightest, with 0.103 ns to spare early
+(hold from ``axil_clk`` into ``u_regs.axil_phase_seen``) and 0.145 ns late
+(hold from ``clk`` into the status register ``u_regs.core_running``). The
+early end of ``clk`` belongs to registers on the free trunk near the root,
+such as the core reset synchronizers and the register block.
 
 Resets
 ------
@@ -182,10 +182,9 @@ the figures below hold wherever your TopMetal2 straps cross the block.
 Further connections along a strap are allowed and can only lower the drop.
 
 ``make power-report`` gives the power of the final netlist with its extracted
-parasitics and the testbench's activity. The figures are in mW, from the first
-clean build ``rel-1.2a`` of release 1.2. Clock tree counts the clock buffers
-and the clock gates, and SRAM the eight macros as their Liberty models
-estimate them.
+parasitics and the testbench's activity. The figures are in mW, from the
+release build ``rel-1.2``. Clock tree counts the clock buffers and the clock
+gates, and SRAM the eight macros as their Liberty models estimate them.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +237,7 @@ the spare cells, their clock gate, its enable flop and the subtree below the
 gate, draws 0.007 mW at the typical corner in every run. In release 1.1 the
 free-running spare subtree and flops drew 2.2 mW at every load.
 
-Sign-off reads the same workload on ``rel-1.2a`` at the typical corner as
+The release build's sign-off reads the same workload at the typical corner as
 33.36 mW (22.53 mW in cells and 10.82 mW in the SRAMs). The difference comes
 from the cell Liberty revision that each reads and from the activity window,
 which is the whole run for sign-off and the steady frames for the report. Plan

@@ -250,14 +250,14 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 915,512
    * - ``rel-1.2``
      - a1c90da from an empty build folder
-     - ``make signoff``, not finished at this commit; placement byte for
-       byte that of ``rel-1.2a``
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - ``make signoff`` and ``--release``, SIGNOFF PASS; final layout byte
+       for byte that of ``rel-1.2a``
+     - +0.002
+     - 0
+     - +0.044 (typical)
+     - 0
+     - 0
+     - 915,512
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -290,4 +290,6 @@ runs. The records of the runs that decided something are:
   ``dev-1.2`` to ``dev-1.2e`` and the parasitics calibration ``rc-rel11``.
 
 ``signoff.csv`` is written by ``signoff run --record``; the committed one
-holds the figures of the ``--record`` run on ``rel-1.2a`` at b29ee8c.
+holds the figures of the ``--record`` run on ``rel-1.2a`` at b29ee8c, which
+the whole run of ``make signoff`` on ``rel-1.2`` matched (``record`` 18 of
+18).

@@ -25,9 +25,19 @@ changed after the first build started.
    views were committed first. ``runs/signoff.csv`` from that run was
    committed with the open setup item as a1c90da, the release commit.
 2. ``rel-1.2``: a second clone, of a1c90da, ran one ``make signoff`` from
-   another empty folder: the flow, the views, the whole sign-off run and the
-   own scripts. Its placement equalled that of ``rel-1.2a`` byte for byte,
-   and the run had not finished at this commit.
+   another empty folder: the flow, the views, the whole sign-off run and
+   the own scripts. Its placement and its final database equalled those of
+   ``rel-1.2a`` byte for byte, and the views that it wrote equalled the
+   committed ones. The whole run gave ``SIGNOFF PASS ipm: 31 passed`` (not
+   applicable: frozen, levels, faults), with ``rebuilt`` 16 of 16 and
+   ``record`` 18 of 18, and every own script passed: grid cycles, the
+   four-state and operand checks, gated flops, power ratio and report, scan
+   flush, utilization, the final floorplan, the feed points, the clock
+   budget and the views check. ``signoff run --release`` on the same build
+   gave ``SIGNOFF PASS ipm: 31 passed`` too. Its DRC ran the main deck and
+   noted that the kit's extra rules are not run for a release of over
+   10,000 cells and that density was not checked; the whole run ran the
+   extra rules (862 rules, 0 violations).
 
 Figures
 -------
@@ -379,7 +389,8 @@ Own checks
 ----------
 
 Every own script that ``make signoff`` runs passed on the release layout
-(``rel-1.2a``, run with the scripts of a1c90da from the checkout). The figures are in the README's target table. The checks that
+(``rel-1.2`` in ``make signoff``, and ``rel-1.2a`` before it with the scripts
+of a1c90da, with the same figures). The figures are in the README's target table. The checks that
 this release added or changed were each seen to fail once on a bad input:
 
 * ``make gated-flops`` and ``make final-floorplan`` failed on the 1.1

@@ -8,27 +8,29 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: release 1.2 in sign-off.** The RTL is frozen at commit ec2a9e0.
-Release 1.2 is commit a1c90da, a drop-in for releases 1.0 (82ff3c4) and 1.1
+**Status: released (1.2).** The RTL is frozen at commit ec2a9e0. Release
+1.2 is commit a1c90da, a drop-in for releases 1.0 (82ff3c4) and 1.1
 (c0657dc) with the same outline, pins, pin order and port budgets. It gates
 the spare flops' clock off, states a slew limit in both modes, and calibrates
-the flow's wire estimate on the routed extraction. Its first clean build,
-`rel-1.2a`, gave SIGNOFF PASS in its `--record` run, and the own scripts
-passed on its layout. The second clean build, `rel-1.2`, runs one
-`make signoff` on the release commit from another empty folder and then
-`--release`; it had reproduced the first build's placement byte for byte and
-was still running at this commit. `runs/release-1.2.rst` records the builds,
-the figures and what stays open.
+the flow's wire estimate on the routed extraction. It was built twice from
+empty build folders. The second build, `rel-1.2`, ran one `make signoff` on
+the release commit and gave SIGNOFF PASS in the whole run and with
+`--release`, with every own script passing, and its final layout is byte for
+byte that of the first build, `rel-1.2a`. Setup in `func` at the slow corner
+is +0.002 ns, short of the +0.10 ns asked of this release, which stays open.
+`runs/release-1.2.rst` records the builds, the figures and what stays open.
 
 ![Routed and filled layout of release 1.2: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
 ## Targets and measured results
 
-Every figure below comes from the first clean build `rel-1.2a` of the
-release's flow inputs: its `--record` run, which wrote `runs/signoff.csv`,
-and the own scripts that `make signoff` runs, run on its final netlist and
-database. The figures of releases 1.0 and 1.1 are in `runs/release-1.0.rst`
-and `runs/release-1.1.rst`.
+Every figure below comes from the release build `rel-1.2` of commit a1c90da:
+the whole `signoff` run of `make signoff`, which matched the recorded
+`runs/signoff.csv` (from the `--record` run on the first clean build
+`rel-1.2a`, whose final layout `rel-1.2` reproduced byte for byte), the
+`--release` run, and the own scripts that `make signoff` ran on the final
+netlist and database. The figures of releases 1.0 and 1.1 are in
+`runs/release-1.0.rst` and `runs/release-1.1.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -91,7 +93,8 @@ in `runs/`.
 
 ## Release 1.2
 
-Release 1.2 is commit a1c90da, described above. It replaces releases 1.0
+Release 1.2 is commit a1c90da, signed off by the release build `rel-1.2`
+described above. It replaces releases 1.0
 and 1.1 in the chip without other changes: the RTL, the testbench, the
 outline, the pins, the port budgets and the clock window are the same, and
 `make views-check` holds the LEF to release 1.0's.
@@ -105,7 +108,7 @@ outline, the pins, the port budgets and the clock window are the same, and
 | The ECO repairs setup by sizing alone | Pin swaps and buffering on the routed layout stopped the incremental global route (GRT-0703, RSZ-0074) |
 | `make eco-metal-timing` times a metal-only change in both modes at every corner | The trial change on the release layout is timed there |
 
-| Figure | Release 1.0 (`rel-1.0`) | Release 1.1 (`rel-1.1`) | Release 1.2 (`rel-1.2a`) |
+| Figure | Release 1.0 (`rel-1.0`) | Release 1.1 (`rel-1.1`) | Release 1.2 (`rel-1.2`) |
 |---|---|---|---|
 | Setup, `func`, slow corner | +0.122 ns | +0.064 ns | +0.002 ns |
 | Hold, worst corner | +0.022 ns (fast) | +0.051 ns (fast) | +0.044 ns (typical) |
