@@ -13,7 +13,7 @@ The release builds
 ------------------
 
 The release was built twice from empty build folders under ``/var/cache``,
-each in a fresh clone with a copy of the lock beside it, and no flow input
+each in a fresh clone, and no flow input
 changed after the first build started.
 
 1. ``rel-1.2a``: a clone of f03a15f ran ``make views`` from an empty folder
@@ -228,7 +228,6 @@ design, named in ``runs/README.rst``.
      - -0.753 ns at global route: the projection's subtree then started
        at the gate's place beside its enable logic, and its registers'
        clock came 2.4 ns later, which the enable path launched from.
-
    * - ``rel-1.2a``
      - Port registers behind the projection's inner gates stayed late, and
        on ``dev-1.2b`` sign-off failed port skew (0.537 ns against 0.5).
