@@ -128,10 +128,13 @@ and `views/reference/ipm_abstract.txt`.
 Still open at this release:
 
 * Setup in `func` at the slow corner is +0.002 ns, against the +0.10 ns
-  asked of this release and the +0.064 ns of release 1.1. Every attempt
-  left the unit clock gates' enables at the limit: their registers launch
-  about 2 ns after the gates' own clock. `runs/release-1.2.rst` (Setup margin)
-  records each attempt, and `signoff/pending` lists the item.
+  asked of this release and the +0.064 ns of release 1.1. The best figure of
+  the attempts was +0.075 ns on `dev-1.2b`, whose port skew failed. Every
+  attempt left the unit clock gates' enables at the limit: their registers
+  launch about 2 ns after the gates' own clock. `runs/release-1.2.rst` (Setup
+  margin) records each attempt and two fixes for the next release (the ECO
+  held to its margin gave +0.065 ns on the release layout), and
+  `signoff/pending` lists the item.
 * Mutants 23, 96 and 106 still survive the sign-off bench, and only
   `make formal-rules` catches them.
 * The timing models give the clock pins one lumped capacitance, and their
