@@ -218,7 +218,8 @@ read back the value last written, not the value in use by a frame.
      - read only
      - 0x00000000
      - bit 0 ``BUSY``, bit 1 ``COMMIT_PENDING``, bit 4 ``LINE_ERROR``,
-       bit 5 ``FRAME_ERROR``, bit 6 ``WINDOW``, bits 31:16 ``FRAME_COUNT``
+       bit 5 ``FRAME_ERROR``, bit 6 ``WINDOW``, bit 7 ``WITHDRAWN``,
+       bits 31:16 ``FRAME_COUNT``
    * - 0x08
      - ``GRID``
      - read/write
@@ -275,18 +276,24 @@ addresses. An address whose two low bits are not 0 is unmapped.
    * - ``WINDOW``
      - Sticky. A cell needed a source row outside its output row's window
        and was given the border value (see The band ring in :doc:`plan`)
+   * - ``WITHDRAWN``
+     - Sticky. A shadow write withdrew a pending commit, so a frame ran on
+       without the committed set (see Frame parameters). Added in release
+       1.4. Before that, bit 7 reads 0
    * - ``FRAME_COUNT``
      - Output frames whose last beat has been accepted, modulo 2^16. A frame
        is counted on the second ``clk`` edge after the edge that accepts its
        last beat, because the event passes one register on its way to the
        count
 
-``CTRL.CLEAR`` clears the three sticky flags. It does not change
+``CTRL.CLEAR`` clears the four sticky flags. It does not change
 ``FRAME_COUNT``. Only a core reset clears the count.
 
 The test vectors compare ``STATUS`` under the mask 0xFFFF0070, which keeps the
-sticky flags (bits 6:4) and ``FRAME_COUNT`` (bits 31:16). ``BUSY`` and
-``COMMIT_PENDING`` depend on timing and are left out.
+error flags (bits 6:4) and ``FRAME_COUNT`` (bits 31:16). ``BUSY`` and
+``COMMIT_PENDING`` depend on timing and are left out. ``WITHDRAWN`` depends on
+every write that reaches the block, including those that the testbench adds
+to a case, so the testbench checks it against its own record of the writes.
 
 AXI4-Lite access
 ----------------
@@ -360,9 +367,18 @@ Any shadow write clears the mark at the edge where it lands, unless the same
 write sets ``COMMIT``. So a commit is withdrawn by a later shadow write, and
 you must wait for ``COMMIT_PENDING`` to read 0 before writing the shadow
 registers for the following frame. Writes to ``STATUS`` and to unmapped
-addresses do not withdraw. Note that a ``CTRL`` write that sets ``CLEAR``
-also writes ``ENABLE``, so it withdraws a pending commit unless it sets
-``COMMIT`` too.
+addresses do not withdraw, and neither does a write that enables no field
+byte. Note that a ``CTRL`` write that sets ``CLEAR`` also writes ``ENABLE``,
+so it withdraws a pending commit unless it sets ``COMMIT`` too.
+
+A withdrawal sets ``STATUS.WITHDRAWN`` on the edge where the write lands. The
+flag is set only when the mark was set before that edge and no copy edge
+falls on it. The frame that was to take the committed set then keeps the
+frame set of the frame before it, unless you commit again before its copy
+edge. A copy edge on or before the landing edge takes the committed set, and
+nothing is withdrawn. An AXI4-Lite reset clears the mark without setting the
+flag. The flag stays set until ``CLEAR`` or a core reset, so you can read it
+after a frame to learn whether any commit before it was lost.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -375,53 +391,67 @@ lands after it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 36 30
+   :widths: 20 10 32 22 16
 
    * - Write
      - Copy edge
      - Frame set of the new frame
      - Mark after both
+     - ``WITHDRAWN``
    * - Shadow write, mark set
      - -1 or 0
      - the committed set, without this write
      - clear
+     - unchanged
    * - Shadow write, mark set
      - +1
      - the frame before's set (the commit was withdrawn)
      - clear
+     - set on the landing edge
    * - ``COMMIT``, mark set
      - -1 or 0
      - the set committed earlier, without this write
      - set (the new commit waits for the next frame)
+     - unchanged
    * - ``COMMIT``, mark set
      - +1
      - the shadow set including this write
      - clear
+     - unchanged
    * - ``COMMIT``, mark clear
      - -1 or 0
      - the frame before's set
      - set
+     - unchanged
    * - ``COMMIT``, mark clear
      - +1
      - the shadow set including this write
      - clear
+     - unchanged
    * - No shadow field, no ``COMMIT``
      - any
      - the committed set if the mark was set, else the frame before's
      - clear after the copy, unchanged otherwise
+     - unchanged
 
 Other meetings:
 
 * ``COMMIT`` together with a change of ``ENABLE`` in one ``CTRL`` write
   commits the new ``ENABLE``.
 * ``COMMIT`` and ``CLEAR`` in one write both take effect.
+* ``CLEAR`` without ``COMMIT`` is a shadow write. With the mark set it
+  follows the shadow-write rows above, and when it withdraws, ``WITHDRAWN``
+  reads 1 after it, because the clearing write's own event is kept.
 * A read and a write of one register: the read returns the register as it
   stood just before edge r + 1. If the write lands on that edge (its later
   handshake on the same edge as the AR handshake), the read returns the old
   value.
 * ``CLEAR`` and a new error event in the ``clk`` cycle that ends on the
   clearing edge: the event is kept, so the flag reads 1 afterwards. An event
-  one ``clk`` cycle earlier is cleared.
+  one ``clk`` cycle earlier is cleared. ``WITHDRAWN`` follows the same rule,
+  but because the slave takes one write at a time, the only withdrawal that
+  can fall on the clearing edge is that of the ``CLEAR`` write itself. A
+  withdrawal by any earlier write is cleared.
 * A ``STATUS`` read returns the flags and count as they stood just before
   edge r + 1. A flag or count that changes on that edge shows in the next
   read.
@@ -447,13 +477,13 @@ change on clock edges. The minimum low times are given in :doc:`plan`.
      - cleared to 0
      - kept
    * - Pending mark
-     - cleared, and no copy is made while the AXI4-Lite step reset is
-       asserted
+     - cleared without setting ``WITHDRAWN``, and no copy is made while the
+       AXI4-Lite step reset is asserted
      - cleared
    * - Frame set
      - kept, so the running and waiting frames go on unchanged
      - cleared to 0
-   * - Sticky flags, ``FRAME_COUNT``, ``BUSY``
+   * - Sticky flags (``WITHDRAWN`` included), ``FRAME_COUNT``, ``BUSY``
      - kept
      - cleared
    * - Frames in the block

@@ -122,6 +122,8 @@ There are two modes. In ``func`` both clocks run at the periods above with
 ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clock ports run at
 40 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate is open through
 its scan enable and the reset synchronizers are bypassed by ``test_mode``.
+The one exception is the gate of ``STATUS.WITHDRAWN`` (see Frame start),
+whose scan enable is tied low because its flop is on no scan chain.
 Every clock gate is ``sg13g2_slgcp_1`` inside ``ipm_clock_gate``.
 
 Each unit on ``clk`` (pyramid builder, bank arbiter, projection, gather,
@@ -213,6 +215,22 @@ the waiting set stays free. Otherwise the waiting set is marked full until the
 projection takes the frame. So at most two frames are in the block at a time:
 the one being projected and the one waiting, and a third frame's first beat
 waits.
+
+A shadow write without ``COMMIT`` clears a set pending mark, so the commit is
+withdrawn, and the frame that was to take it keeps the parameters of the
+frame before it.
+Release 1.4 records this in the sticky ``STATUS.WITHDRAWN``, whose timing
+against the copy edge is given in :doc:`interface` (Requests that meet). In
+``ipm_regs`` a withdrawal is the single-cycle shadow-write strobe with the
+mark set, without the ``COMMIT`` strobe and without a frame start in the same
+cycle. The frame start stands for the copy there, because a shadow strobe
+comes only while the AXI4-Lite step reset is released. The flag's flop sits
+behind a clock gate of its own, which opens on a withdrawal, on the ``CLEAR``
+strobe and under the core step reset. The flop then loads the withdrawal
+alone (0 under the reset), so a ``CLEAR`` clears it unless its own write
+withdraws. Release 1.4 adds the flag after tape-out, in the metal layers
+alone from the spare cells of the release 1.3 layout (see Spare cells), which
+is why its gate's scan enable is tied low and its flop joins no scan chain.
 
 Pyramid and storage
 -------------------
@@ -1042,7 +1060,8 @@ The reference model (``model/ipm_model.py``) follows this document bit for
 bit and writes the test vectors of every case into ``tests/cases``. The
 self-checking testbench (``tb/ipm_tb.sv``) was written from this document and
 the interface document, not from the RTL. It compares every output beat and
-the final ``STATUS`` with the model. ``tb/README.rst`` lists its runs. The
+the final ``STATUS`` with the model, and ``STATUS.WITHDRAWN`` with its own
+record of the writes that it makes. ``tb/README.rst`` lists its runs. The
 runs that verification relies on for the targets are:
 
 .. list-table::
@@ -1088,3 +1107,11 @@ RTL freeze
 The RTL is frozen at commit ec2a9e0. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, and its commit message
 gives that reason.
+
+Release 1.4 changes the function after tape-out with ``STATUS.WITHDRAWN``.
+Its changes to the register unit, the reference model and the testbench are
+one patch, ``eco/withdrawn.patch``, which ``make eco-source`` applies to a
+copy of the sources in ``build/eco/src``. The checkout keeps the sources of
+release 1.3, so that make still rebuilds its database. The change's sign-off
+configuration (``signoff/ipm_eco.toml``) reads the patched copy through
+``eco/design.json``.

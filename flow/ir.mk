@@ -3,7 +3,7 @@
 IPM_BUILD ?= build/ipm
 IR_BUILD ?= build/ir
 IR_DATABASE ?= $(IPM_BUILD)/6_final.odb
-IR_CONFIG ?= signoff/ipm.toml
+IR_CONFIG ?= signoff/ipm.common.toml
 IR_SCRIPT := $(dir $(lastword $(MAKEFILE_LIST)))scripts/ir_sources.py
 
 .PHONY: ir-sources
