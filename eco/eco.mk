@@ -27,6 +27,9 @@ ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 
 .PHONY: eco-synth eco-layout eco-timing eco-views eco-signoff eco-release
 
+# The view rules below run make again on the change's folder, where these two rules stand aside
+# for the flow's own.
+ifneq ($(abspath $(IPM_BUILD)),$(abspath $(ECO_OUT)))
 eco-synth: $(ECO_OUT)/1_synth.v
 $(ECO_OUT)/1_synth.v: $(ECO_SRC)/.patched
 	$(MAKE) --no-print-directory IPM_BUILD=$(ECO_SYNTH) DESIGN_JSON=$(abspath $(ECO_SRC))/design.json \
@@ -38,6 +41,7 @@ $(ECO_OUT)/1_synth.v: $(ECO_SRC)/.patched
 eco-layout: $(ECO_OUT)/6_final.gds
 $(ECO_OUT)/6_final.gds: $(ECO_BASE)/6_final.odb $(ECO_CHANGE_FILE)
 	$(MAKE) --no-print-directory eco-low IPM_BUILD=$(ECO_BASE) ECO_BUILD=$(ECO_OUT) ECO_CHANGE=$(ECO_CHANGE_FILE)
+endif
 
 # every path of the change, both modes at each corner
 eco-timing: $(ECO_OUT)/6_final.gds
@@ -59,4 +63,3 @@ ECO_SIGNOFF = signoff/ipm_eco.toml
 eco-signoff: eco-synth eco-views
 	signoff run $(ECO_SIGNOFF) -D base=$(ECO_BASE) -D layout=$(ECO_OUT) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ipm_eco; \
 	  status=$$?; $(MAKE) --no-print-directory -k eco-own && exit $$status
-views: eco-views

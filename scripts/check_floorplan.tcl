@@ -508,6 +508,9 @@ proc driver_master {inst pin} {
 # The spare flops take clk through one sg13g2_slgcp_1 on the free clock, whose enable comes from
 # the Q of a flop with D, SCD and SCE tied low. That flop's D is what a metal-only change moves to
 # the high tie to turn the spare clock on, so a release layout with it moved fails here.
+# A change that drives the enable from its own logic names that net in SPARE_GATE_ENABLE, and the
+# gate is then held to the named net instead of the enable flop.
+set named_enable [expr {[info exists ::env(SPARE_GATE_ENABLE)] ? [string trim $::env(SPARE_GATE_ENABLE)] : ""}]
 set gate_name $setting(SPARE_PREFIX)clock_gate
 set gate [$block findInst $gate_name]
 if {$stage eq "floorplan"} {
@@ -530,7 +533,33 @@ if {$stage eq "floorplan"} {
   set enable ""
   set enable_net [[$gate findITerm GATE] getNet]
   set driver [expr {$enable_net eq "NULL" ? "NULL" : [$enable_net getFirstOutput]}]
-  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q" || [lsearch -exact $spare_flops [$driver getInst]] < 0} {
+  if {$named_enable ne ""} {
+    # check the named enable instead
+    # GATE must sit on that net, driven by a cell's output that is neither a tie cell nor the
+    # enable flop. The enable flop then drives nothing and stays on the free clk.
+    set enable [$block findInst $setting(SPARE_PREFIX)clock_enable]
+    if {$enable eq "NULL"} {
+      set enable ""
+    } else {
+      set root [clock_root [$enable findITerm CLK]]
+      if {$root ne {port clk}} {
+        fail "enable flop [$enable getName] takes its clock from [join $root], not from the free clk"
+      }
+    }
+    if {$enable_net eq "NULL" || [$enable_net getName] ne $named_enable} {
+      fail "$gate_name/GATE is on [expr {$enable_net eq {NULL} ? {no net} : [$enable_net getName]}], not on the named enable $named_enable"
+    }
+    if {$driver eq "NULL"} {
+      fail "$gate_name/GATE is driven by no cell"
+    } elseif {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      fail "$gate_name/GATE is driven by the tie cell [[$driver getInst] getName]"
+    } elseif {[$driver getInst] eq $enable} {
+      fail "$gate_name/GATE is still driven by the enable flop [$enable getName]"
+    } else {
+      set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+      puts "Floorplan: $gate_name/GATE on $named_enable, driven by $driver_name ([[[$driver getInst] getMaster] getName])"
+    }
+  } elseif {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q" || [lsearch -exact $spare_flops [$driver getInst]] < 0} {
     fail "$gate_name/GATE is not driven by the Q of a spare flop"
   } else {
     set enable [$driver getInst]
@@ -588,7 +617,35 @@ if {$stage eq "floorplan"} {
   if {!$behind} {
     fail "no spare flop is clocked through $gate_name"
   }
-  set enable_name [expr {$enable eq "" ? "no flop" : [$enable getName]}]
+
+  # find the spare flops in use behind the gate
+  # The named enable opens the gate for the flops that the change put to use, so there must be one.
+  if {$named_enable ne ""} {
+    set in_use {}
+    foreach inst $spare_flops {
+      set output [[$inst findITerm Q] getNet]
+      if {$inst eq $enable || $output eq "NULL" || [clock_root [$inst findITerm CLK]] ne [list gate $gate_name]} continue
+      set loads [llength [$output getBTerms]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads} {
+        lappend in_use [$inst getName]
+      }
+    }
+    if {[llength $in_use]} {
+      puts "Floorplan: spare flops in use behind $gate_name: [join $in_use {, }]"
+    } else {
+      fail "no spare flop behind $gate_name drives anything, though $named_enable opens it"
+    }
+  }
+  if {$named_enable ne ""} {
+    set enable_name [expr {$enable_net eq "NULL" ? "no net" : [$enable_net getName]}]
+  } else {
+    set enable_name [expr {$enable eq "" ? "no flop" : [$enable getName]}]
+  }
   puts "Floorplan: $behind spare flops clocked through $gate_name and $buffers buffers, enabled by $enable_name"
   if {$faults == $earlier_faults} {
     pass "spare clock gate checked"

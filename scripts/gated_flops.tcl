@@ -85,6 +85,11 @@ if {![regexp -line {^export SPARE_PREFIX\s*=\s*(\S+)} $text -> spare_prefix]} {
   fail "no SPARE_PREFIX in $settings"
 }
 
+# read the named enable
+# A change that turns the spare clock on drives the gate's enable from its own logic and names
+# that net in SPARE_GATE_ENABLE. Left empty, the enable flop must hold the gate off.
+set named_enable [expr {[info exists ::env(SPARE_GATE_ENABLE)] ? [string trim $::env(SPARE_GATE_ENABLE)] : ""}]
+
 # sort every flop by what drives its clock
 # A spare flop whose output drives nothing holds no state of the design, so it is left out of the
 # share even though it sits behind the spare clock gate. Once a change uses it, it counts. The
@@ -95,6 +100,7 @@ set ungated {}
 set flops 0
 set unused_spares 0
 set spare_flops {}
+set used_spares {}
 foreach cell [all_registers -edge_triggered -cells] {
   if {[get_property [get_property $cell liberty_cell] is_memory]} {
     continue
@@ -119,6 +125,7 @@ foreach cell [all_registers -edge_triggered -cells] {
       incr unused_spares
       continue
     }
+    lappend used_spares $name
   }
   incr flops
   set kind [lindex $source 0]
@@ -172,21 +179,45 @@ if {![llength [get_cells -quiet $spare_prefix*]] && !$final} {
   # Its D, SCD and SCE must come from a tie-low cell and RESET_B from a tie-high cell. Moving D to
   # the high tie turns the spare clock on, so a netlist with that change fails here.
   lassign [driver_of [get_pins $gate_name/GATE]] cell driver
-  set enable_name [join [lrange [split $driver /] 0 end-1] /]
-  if {$cell eq "" || ![dict exists $spare_flops $enable_name] || [lindex [split $driver /] end] ne "Q"} {
-    lappend faults "$gate_name/GATE is driven by [string trim "$cell $driver"], not by the Q of a spare flop"
-    set enable_name ""
+  if {$named_enable eq ""} {
+    set enable_name [join [lrange [split $driver /] 0 end-1] /]
+    if {$cell eq "" || ![dict exists $spare_flops $enable_name] || [lindex [split $driver /] end] ne "Q"} {
+      lappend faults "$gate_name/GATE is driven by [string trim "$cell $driver"], not by the Q of a spare flop"
+      set enable_name ""
+    } else {
+      if {[dict get $spare_flops $enable_name] ne {port clk}} {
+        lappend faults "enable flop $enable_name takes its clock from [join [dict get $spare_flops $enable_name]], not from the free clk"
+      }
+      foreach {pin tie} {D sg13g2_tielo SCD sg13g2_tielo SCE sg13g2_tielo RESET_B sg13g2_tiehi} {
+        lassign [driver_of [get_pins -quiet $enable_name/$pin]] cell driver
+        if {$cell ne $tie} {
+          lappend faults "enable flop $enable_name/$pin is driven by [string trim "$cell $driver"], not by $tie"
+        }
+      }
+      puts "gated-flops:   enable flop $enable_name drives $gate_name/GATE"
+    }
   } else {
-    if {[dict get $spare_flops $enable_name] ne {port clk}} {
+    # check the named enable instead
+    # GATE must sit on that net, driven by a cell's output. A tie cell or the enable flop there
+    # would hold the gate as before. The enable flop then drives nothing and stays on the free clk.
+    set enable_name ${spare_prefix}clock_enable
+    set gate_net [get_nets -quiet -of_objects [get_pins $gate_name/GATE]]
+    set gate_net_name [expr {$gate_net eq "" ? "no net" : [get_full_name $gate_net]}]
+    if {$gate_net_name ne $named_enable} {
+      lappend faults "$gate_name/GATE is on $gate_net_name, not on the named enable $named_enable"
+    }
+    if {$cell eq ""} {
+      lappend faults "$gate_name/GATE is driven by $driver, not by a cell"
+    } elseif {[string match sg13g2_tie* $cell]} {
+      lappend faults "$gate_name/GATE is driven by the tie cell $driver"
+    } elseif {[join [lrange [split $driver /] 0 end-1] /] eq $enable_name} {
+      lappend faults "$gate_name/GATE is still driven by the enable flop $driver"
+    } else {
+      puts "gated-flops:   named enable $gate_net_name from $driver ($cell) drives $gate_name/GATE"
+    }
+    if {[dict exists $spare_flops $enable_name] && [dict get $spare_flops $enable_name] ne {port clk}} {
       lappend faults "enable flop $enable_name takes its clock from [join [dict get $spare_flops $enable_name]], not from the free clk"
     }
-    foreach {pin tie} {D sg13g2_tielo SCD sg13g2_tielo SCE sg13g2_tielo RESET_B sg13g2_tiehi} {
-      lassign [driver_of [get_pins -quiet $enable_name/$pin]] cell driver
-      if {$cell ne $tie} {
-        lappend faults "enable flop $enable_name/$pin is driven by [string trim "$cell $driver"], not by $tie"
-      }
-    }
-    puts "gated-flops:   enable flop $enable_name drives $gate_name/GATE"
   }
 
   # check that every other spare flop is clocked through the gate
@@ -202,6 +233,19 @@ if {![llength [get_cells -quiet $spare_prefix*]] && !$final} {
   puts "gated-flops:   $behind spare flops clocked through $gate_name"
   if {!$behind} {
     lappend faults "no spare flop is clocked through $gate_name"
+  }
+
+  # count the spare flops that the change put to use
+  # The named enable opens the gate for them, so at least one must be counted behind it.
+  if {$named_enable ne ""} {
+    set in_use [lmap name $used_spares {
+      expr {$name ne $enable_name && [dict get $spare_flops $name] eq [list gate $gate_name] ? $name : [continue]}
+    }]
+    if {[llength $in_use]} {
+      puts "gated-flops:   spare flops in use behind $gate_name, counted above: [join $in_use {, }]"
+    } else {
+      lappend faults "no spare flop behind $gate_name drives anything, so nothing is counted behind the named enable"
+    }
   }
 }
 

@@ -14,24 +14,27 @@ OWN_SETTINGS = IPM_BUILD=$(IPM_BUILD) OWN_STAGE=$(OWN_STAGE)
 # standard-cell power at idle and in bursts against full load
 # POWER_NETLIST and POWER_SPEF name another design than the one that OWN_STAGE picks.
 # POWER_IDLE_LIMIT and POWER_BURST_LIMIT, in percent of full load, replace the release limits.
+# POWER_BENCH_ROOT runs the bench of a patched copy of the sources.
 power-ratio:
 	$(OWN_SETTINGS) POWER_WORK=$(OWN_BUILD)/power POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) POWER_BURST_LIMIT=$(POWER_BURST_LIMIT) \
-	  bash scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_SPEF)
+	  POWER_BENCH_ROOT=$(POWER_BENCH_ROOT) bash scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_SPEF)
 
 # shift a pattern through every scan chain of the stitched netlist
 scan-flush:
 	$(OWN_SETTINGS) SCAN_WORK=$(OWN_BUILD)/scan bash scripts/scan_flush.sh $(SCAN_NETLIST)
 
 # count the flops behind clock gates
-# The first synthesis is counted unless the final netlist is asked for.
+# The first synthesis is counted unless the final netlist is asked for. SPARE_GATE_ENABLE names the
+# net that a change drives the spare clock gate from, here and in make final-floorplan.
 gated-flops:
-	$(OWN_SETTINGS) GATED_NETLIST=$(or $(GATED_NETLIST),$(if $(filter final,$(OWN_STAGE)),$(IPM_BUILD)/6_final.v,$(IPM_BUILD)/1_synth.v)) \
+	$(OWN_SETTINGS) SPARE_GATE_ENABLE=$(SPARE_GATE_ENABLE) GATED_NETLIST=$(or $(GATED_NETLIST),$(if $(filter final,$(OWN_STAGE)),$(IPM_BUILD)/6_final.v,$(IPM_BUILD)/1_synth.v)) \
 	  sta -no_init -no_splash -threads 4 -exit scripts/gated_flops.tcl
 
 # hold the final layout to the floorplan and scan targets
 # The starting utilization is a floorplan figure, so make utilization still reads 2_floorplan.odb.
 final-floorplan:
-	CHECK_DATABASE=$(IPM_BUILD)/6_final.odb CHECK_STAGE=final $(OWN_OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DATABASE=$(IPM_BUILD)/6_final.odb CHECK_STAGE=final SPARE_GATE_ENABLE=$(SPARE_GATE_ENABLE) \
+	  $(OWN_OPENROAD) scripts/check_floorplan.tcl
 
 # clock insertion and the window left between the clock pins, one corner a session
 # The typical corner takes the nominal extraction, which is the slow one with its 1.12 scale removed.

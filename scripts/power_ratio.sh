@@ -33,7 +33,23 @@ views=$PDK_ROOT/ihp-sg13g2/libs.ref
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
 sram_models="$views/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   $views/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-for file in $sram_models "$PLATFORM_DIR/setRC.tcl" constraints/ipm_func.sdc tb/ipm_tb.sv; do
+
+# pick the bench
+# POWER_BENCH_ROOT names a patched copy of the sources, whose bench is built and run in the copy
+# so that it reads the copy's own test cases.
+bench_root=${POWER_BENCH_ROOT:-}
+bench=tb/ipm_tb.sv
+if [ -n "$bench_root" ]; then
+  [ -d "$bench_root/tests/cases" ] || fail "$bench_root holds no tests/cases"
+  bench_root=$(cd "$bench_root" && pwd)
+  bench=$bench_root/tb/ipm_tb.sv
+  case $work in
+    /*) ;;
+    *) work=$root/$work ;;
+  esac
+  echo "power-ratio: bench $bench, run in $bench_root"
+fi
+for file in $sram_models "$PLATFORM_DIR/setRC.tcl" constraints/ipm_func.sdc "$bench"; do
   [ -r "$file" ] || fail "$file is missing"
 done
 mkdir -p "$work"
@@ -108,7 +124,7 @@ awk '
 # that only at about nine times the run time.
 # The testbench coroutines are compiled without optimization, because one of them is a single
 # function of over 100,000 lines that takes minutes at -O1 and runs only once.
-sources="scripts/power/bench.vlt $work/cells.v scripts/power/sg13g2_slgcp_1.v $sram_models $netlist tb/ipm_tb.sv
+sources="scripts/power/bench.vlt $work/cells.v scripts/power/sg13g2_slgcp_1.v $sram_models $netlist $bench
   scripts/power/bench_main.cpp"
 options="--cc --exe --hierarchical --timing --trace-saif --trace-underscore --timescale 1ns/1ps -DFUNCTIONAL
   --verilate-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN
@@ -157,6 +173,14 @@ window() {
   ' "$1"
 }
 
+run_bench() {
+  if [ -n "$bench_root" ]; then
+    (cd "$bench_root" && "$obj/bench" "$@")
+  else
+    "$obj/bench" "$@"
+  fi
+}
+
 passed() {
   grep -q "^BENCH PASS$" "$1" && ! grep -q "BENCH FAIL" "$1"
 }
@@ -167,7 +191,7 @@ declare -A power
 for run in $runs; do
   log=$work/$run.log
   start=$SECONDS
-  "$obj/bench" +test=$run > "$log" 2>&1 || true
+  run_bench +test=$run > "$log" 2>&1 || true
   passed "$log" || { grep -m 3 "BENCH FAIL\|Error" "$log" || true; fail "+test=$run does not pass on the netlist, see $log"; }
   read -r from to <<< "$(window "$log")" || true
   [ -n "${to:-}" ] || fail "+test=$run gives no steady window, see $log"
@@ -175,7 +199,7 @@ for run in $runs; do
 
   saif=$work/$run.saif
   rm -f "$saif"
-  "$obj/bench" +test=$run +saif_file="$saif" +saif_from_ps="$from" +saif_to_ps="$to" > "$log.saif" 2>&1 || true
+  run_bench +test=$run +saif_file="$saif" +saif_from_ps="$from" +saif_to_ps="$to" > "$log.saif" 2>&1 || true
   passed "$log.saif" || fail "+test=$run does not pass with tracing, see $log.saif"
   cmp -s <(grep "^\[" "$log") <(grep "^\[" "$log.saif") || fail "+test=$run differs between its two passes"
   read -r opened closed <<< "$(awk '/^SAIF window / { print $3, $4 }' "$log.saif")" || true

@@ -84,6 +84,7 @@ POWER_DESIGN=$design POWER_SDC=$sdc POWER_UNITS=$work/units.tsv \
   sta -no_init -no_splash -exit scripts/power/units.tcl > "$work/units.log" 2>&1 || true
 grep "^power-report:" "$work/units.log" || true
 grep -q "^power-report: units written" "$work/units.log" || fail "no units, see $work/units.log"
+used_spares=$(sed -n 's/^power-report: \([0-9]*\) spare cells in use, .*/\1/p' "$work/units.log")
 
 # run one OpenSTA session a corner and run, four at a time
 for session in $sessions; do
@@ -146,6 +147,11 @@ report=$work/power_report.txt
   echo "stay at or below $workload_limit mW. The class table gives report_power's groups, and the unit"
   echo "tables add the cells in double precision, so their totals can differ in the last digit. The"
   echo "cells column leaves out the SRAM macros, as make power-ratio does."
+  if [ -n "$used_spares" ]; then
+    echo "A change puts $used_spares spare cells to use. Each counts with the unit of the cells it drives,"
+    echo "or of its drivers when it drives the spare clock gate, so the spares row keeps only the unused"
+    echo "spares, the spare clock gate with its enable flop and subtree, and the tie cells."
+  fi
   echo
 
   echo "Annotation"
@@ -231,8 +237,8 @@ else
 fi
 
 # hold the spare row to its limit
-# The spare clock is gated off, so the row should draw little beyond leakage and the clock pins
-# of the gate and its enable flop.
+# The spare clock is gated off, or opened by a change only for its rare updates, so the row should
+# draw little beyond leakage and the clock pins of the gate and its enable flop.
 spare_misses=
 for session in $sessions; do
   read -r spares over <<< "$(awk -F'\t' -v limit="$spare_limit" 'NR > 1 && $1 == "spares" { found = 1; sum += $6 }

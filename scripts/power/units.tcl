@@ -49,16 +49,36 @@ if {![regexp -line {^export SPARE_PREFIX\s*=\s*(\S+)} $text -> spare_prefix]} {
   fail "no SPARE_PREFIX in $settings"
 }
 
+# tell whether a cell drives any pin or port
+proc drives_loads {inst} {
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net]])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # sort the cells by name
 # The spare clusters, the spare clock gate with its enable flop, and their tie cells form a row
-# of their own.
+# of their own. A spare gate or flop that a metal-only change put to use drives logic of the
+# design, so it is sorted like unnamed logic and counts with the unit of the cells it drives.
 set rows {}
 set how {}
 set open {}
 set counts {prefix 0 clock 0 buffer 0 logic 0}
+set spare_clock_cells [list ${spare_prefix}clock_gate ${spare_prefix}clock_enable ${spare_prefix}clock]
+set used_spares {}
 foreach inst [get_cells *] {
   set name [get_name $inst]
   if {[string match $spare_prefix* $name]} {
+    if {$name ni $spare_clock_cells && ![string match sg13g2_tie* [get_property $inst ref_name]] && [drives_loads $inst]} {
+      dict set used_spares $name 1
+      dict set open $name {}
+      continue
+    }
     dict set rows $name spares
     dict set how $name prefix
     dict incr counts prefix
@@ -213,18 +233,20 @@ foreach net [get_nets *] {
 
 # Each unnamed cell and repair buffer takes the unit that most of the cells it drives carry, so
 # logic counts with the registers it serves. SRAM macros take no part, because their wrapper
-# holds no logic of its own. A cell left over takes the unit of its drivers.
+# holds no logic of its own. A cell left over takes the unit of its drivers. A spare in use never
+# takes the spares row from the spare clock gate that it drives, so the logic of a change that
+# opens the gate counts with the unit of its drivers.
 set unit {}
 dict for {name prefix} $rows {
   if {[dict get $how $name] eq "prefix"} {
     dict set unit $name $prefix
   }
 }
-proc vote {neighbours} {
+proc vote {neighbours {ignored ""}} {
   global unit
   set tally {}
   foreach neighbour $neighbours {
-    if {[dict exists $unit $neighbour]} {
+    if {[dict exists $unit $neighbour] && [dict get $unit $neighbour] ne $ignored} {
       dict incr tally [dict get $unit $neighbour]
     }
   }
@@ -246,7 +268,7 @@ foreach {direction links} [list load $loads driver $drivers] {
       if {[dict exists $unit $name]} {
         continue
       }
-      set choice [vote $neighbours]
+      set choice [vote $neighbours [expr {[dict exists $used_spares $name] ? "spares" : ""}]]
       if {$choice ne ""} {
         dict set found $name $choice
       }
@@ -270,6 +292,16 @@ dict for {name neighbours} $open {
     dict set rows $name top_level
     dict set how $name none
   }
+}
+
+# report where the spares in use went
+if {[dict size $used_spares]} {
+  set used_rows {}
+  foreach name [dict keys $used_spares] {
+    dict incr used_rows [dict get $rows $name]
+  }
+  puts [format "power-report: %d spare cells in use, counted with the logic they serve: %s" [dict size $used_spares] \
+    [join [lmap {row count} $used_rows {expr {"$row $count"}}] ", "]]
 }
 
 # write the table
