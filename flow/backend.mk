@@ -212,3 +212,28 @@ eco-metal-timing:
 	  echo "$$line" | awk '{ exit !($$5 < 0 || $$6 < 0 || $$8 < 0 || $$9 < 0) }' && status=1; \
 	done; done; \
 	if [ $$status = 0 ]; then echo "eco-metal-timing: PASS"; else echo "eco-metal-timing: FAIL"; fi; exit $$status
+
+# change connections in metal alone on Metal2 and Metal3, holding Via3 and every layer above
+# The change is routed in a scratch session from the patched DEF with every other net held as
+# special wiring, and its wiring is spliced back into the final database.
+ECO_LOW_TIMED = /usr/bin/time -f "eco-low: %e s elapsed, %M KB peak" -a -o $(ECO_BUILD)/logs/times.log
+.PHONY: eco-low
+eco-low:
+	@test -f $(IPM_BUILD)/6_final.odb || (echo "eco-low: $(IPM_BUILD)/6_final.odb is missing"; exit 1)
+	@test -f "$(ECO_CHANGE)" || (echo "eco-low: ECO_CHANGE must name a change file"; exit 1)
+	mkdir -p $(ECO_BUILD)/logs
+	ECO_BASE=$(IPM_BUILD) FLOW_RESULTS=$(ECO_BUILD) ECO_CHANGE=$(abspath $(ECO_CHANGE)) $(ECO_LOW_TIMED) \
+	  $(OPENROAD_STAGE) $(FLOW_DIR)/scripts/eco_low.tcl > $(ECO_BUILD)/logs/eco_low.log 2>&1 \
+	  || (tail -25 $(ECO_BUILD)/logs/eco_low.log; rm -f $(ECO_BUILD)/6_final.*; exit 1)
+	grep -E "^(ECO|Report):" $(ECO_BUILD)/logs/eco_low.log
+
+# compare the masks of a change with its base
+# Every layer that a metal-only change on Metal2 and Metal3 must keep is held.
+MASK_HELD = Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+MASK_PYTHON = $(or $(PYTHON_EXE),python3)
+.PHONY: mask-diff
+mask-diff:
+	mkdir -p $(ECO_BUILD)/reports
+	$(MASK_PYTHON) $(IPM_ROOT)/scripts/mask_diff.py $(IPM_BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds \
+	  --top $(DESIGN_NAME) --map $(PLATFORM_DIR)/sg13g2.map --held $(MASK_HELD) \
+	  --report $(ECO_BUILD)/reports/mask_diff.rpt
