@@ -102,6 +102,19 @@ after ``COMMIT`` until ``STATUS.COMMIT_PENDING`` has cleared, because such a
 write withdraws the commit. The matrix must be scaled so that X, Y and W stay
 within 32 bits over the grid, and must map grid rows in far-to-near order.
 
+From release 1.4, ``STATUS.WITHDRAWN`` (bit 7) records such a withdrawal: it
+sets when a shadow write without ``COMMIT`` clears a set pending mark with no
+copy edge on the same ``clk`` edge, and it stays set until ``CTRL.CLEAR`` or a
+core reset. A driver that writes a new matrix every frame need not read
+``COMMIT_PENDING`` before each write. Read ``STATUS`` once a frame instead,
+for example in the frame-done handler: with ``WITHDRAWN`` set, the last frame
+ran with the previous set, so discard its lane results or mark them stale,
+write ``CTRL`` with ``CLEAR`` to rearm the flag, and write the set again with
+``COMMIT``. A ``CTRL`` write with ``CLEAR`` but without ``COMMIT`` while the
+mark is set is itself a withdrawal, so the flag reads 1 after it; clear with
+``COMMIT`` clear only once ``COMMIT_PENDING`` reads 0, or set both bits in one
+write. Releases 1.0 to 1.3 read bit 7 as 0.
+
 Floorplan and pins
 ------------------
 

@@ -60,6 +60,14 @@ eco-views: $(ECO_OUT)/6_final.gds
 
 # sign-off of the change and its own scripts
 ECO_SIGNOFF = signoff/ipm_eco.toml
+# The masks that differ from release 1.3 come from a comparison of the two GDS files, layer by layer.
 eco-signoff: eco-synth eco-views
 	signoff run $(ECO_SIGNOFF) -D base=$(ECO_BASE) -D layout=$(ECO_OUT) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ipm_eco; \
-	  status=$$?; $(MAKE) --no-print-directory -k eco-own && exit $$status
+	  status=$$?; \
+	  $(MAKE) --no-print-directory -k eco-own || status=1; \
+	  $(MAKE) --no-print-directory eco-masks || status=1; \
+	  exit $$status
+
+.PHONY: eco-masks
+eco-masks: $(ECO_OUT)/6_final.gds
+	$(MAKE) --no-print-directory mask-diff IPM_BUILD=$(ECO_BASE) ECO_BUILD=$(ECO_OUT)
