@@ -305,3 +305,55 @@ their folder under ``tests/cases``.
      - ``trial-1.3``: ``-D base=`` ``rel-1.3a``'s build and ``-D layout=``
        the trial's folder, 12 rerouted nets equal to the 12 that the stage
        cleared, each named in ``runs/metal-eco-trial.rst``
+   * - 36
+     - The locked bench fails on the patched RTL: ``regs`` withdraws commits
+       in ``withdraw_each``, which sets bit 7, and "STATUS after CLEAR"
+       expects every bit outside 0x70 to survive ``CLEAR``.
+     - high
+     - The change's configuration runs the patched bench, whose ``STATUS``
+       compare covers bit 7; the locked bench stays and runs on the base
+       configuration.
+     - the locked bench on the patched RTL, seen failing ``regs`` once; the
+       base and change bench runs of ``dev-1.4`` and CI (``bench`` and
+       ``eco-bench``)
+   * - 37
+     - The bench already lists twelve runs, the most a bench may have, so a
+       thirteenth run for the flag fails ``design``.
+     - medium
+     - The flag's cases go into ``regs``, ``commit_phase`` and ``resets`` of
+       the patched bench.
+     - ``design`` and ``bench`` on ``signoff/ipm_eco.toml`` (12 runs); the
+       patched bench seen failing four runs on the release 1.3 RTL
+   * - 38
+     - ``make gated-flops`` and ``make final-floorplan`` require the spare
+       gate's enable from a spare flop with its ``D`` tied low, and an
+       enable through that flop opens the gate one edge late.
+     - medium
+     - Both take a named enable (``SPARE_GATE_ENABLE``); the change drives
+       the gate from the flag's update condition directly.
+     - the named check seen failing on the base, on a tie-high and on the
+       enable flop; ``make eco-own`` and gate simulation on ``dev-1.4``
+   * - 39
+     - Two configurations would share ``views/`` and ``design.json``:
+       including ``ipm.toml`` inherits the unpatched sources and release
+       1.3's views, whose spare list has every spare free.
+     - medium
+     - ``ipm_eco.toml`` includes the locked limits and
+       ``ipm.common.toml``, with ``eco/design.json`` and ``eco/views/``.
+     - the whole ``ipm_eco`` run of ``dev-1.4`` (30 passed; ``rebuilt`` and
+       ``record`` await the committed views and figures)
+   * - 40
+     - The stage rerouted touched nets on Metal2 to Metal5, so ``[frozen]``
+       ``layers`` on Via3 and above would fail.
+     - high
+     - ``make eco-low`` routes on Metal2 and Metal3 from the DEF with every
+       other net held, and taps nets on their own low segments.
+     - ``[frozen]`` 15 of 15 and ``make mask-diff`` (five layers) on
+       ``dev-1.4``; Via3 to Metal5 changed on ``dev-1.4a``
+   * - 41
+     - The spare subtree clocks its flops 2.5 ns after the register unit at
+       the slow corner, so the flag's input misses hold.
+     - high
+     - Nine spare gates in clusters 12, 8 and 13 delay the flag's input.
+     - ``dev-1.4a`` (-1.218 ns), ``dev-1.4b`` (-0.148 ns); ``dev-1.4``
+       +0.165 ns at the fast corner, +0.494 ns at the slow one

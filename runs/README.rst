@@ -339,6 +339,67 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - not run
      - 0
      - 902,706
+   * - ``rebuild-1.0``
+     - 82ff3c4 from an empty build folder, 4 threads
+     - ``make signoff``, SIGNOFF PASS, ``record`` 18 of 18, ``rebuilt`` 15
+       of 15; the 15 committed views and 16 recorded figures equal
+     - +0.122
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0
+     - 879,812
+   * - ``dev-1.4a``
+     - ``eco/withdrawn.tcl``, first mapping, by ``make eco-metal`` on a copy
+       of ``rel-1.3``'s layout
+     - sign-off without the decks: hold into the flag -1.218, antenna and
+       fanout misses, Via3 to Metal5 changed
+     - +0.124
+     - 0
+     - -1.218 (slow)
+     - not run
+     - not run
+     - 902,706
+   * - ``dev-1.4b``
+     - eight delay gates ahead of the flag, ``make eco-metal``
+     - timing and equivalence: hold -0.148 (slow), antenna miss
+     - +0.124
+     - 0
+     - -0.148 (slow)
+     - not run
+     - not run
+     - 902,706
+   * - ``dev-1.4c``
+     - nine delay gates, an early ``make eco-low``
+     - stopped by seven scratch-route markers
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 902,706
+   * - ``dev-1.4d``
+     - flag on ``spare_12_flop_1``, ``make eco-low`` before d41a91e
+     - whole run without ``rebuilt``, ``record``, ``coverage`` and
+       ``mutants``: 28 of 28 passed
+     - +0.124
+     - 0
+     - +0.049 (fast)
+     - not run
+     - 0
+     - 902,706
+   * - ``dev-1.4``
+     - 8943c57, ``make eco-signoff`` on a copy of ``rel-1.3``'s final
+       database
+     - whole run 30 passed, ``rebuilt`` and ``record`` failed for want of
+       the committed views and figures; ``make eco-own`` and ``make
+       eco-masks`` passed
+     - +0.124
+     - 0
+     - +0.049 (fast)
+     - not run
+     - 0
+     - 902,706
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -372,6 +433,9 @@ runs. The records of the runs that decided something are:
 * ``release-1.3.rst``: the per-gate tables of ``rel-1.2`` and
   ``dev-1.3c``, the unit-gate copies ``dev-1.3`` to ``dev-1.3d``, the loss
   from global to detailed routing, the hold calibration and ``rebuild-1.1``.
+* ``release-1.4.rst``: the ``STATUS.WITHDRAWN`` change on the release 1.3
+  layout, its spare mapping, rerouted nets, masks and timing, the
+  development runs ``dev-1.4a`` to ``dev-1.4`` and ``rebuild-1.0``.
 
 ``signoff.csv`` is written by ``signoff run --record``; the committed one
 holds the figures of the ``--record`` run on ``rel-1.3a`` at e123a4a, which

@@ -35,7 +35,8 @@ if {$corner eq "typ"} {
   set source [open $spef]
   set text [read $source]
   close $source
-  set spef $folder/parasitics/6_final/typ.spef
+  # one file a mode, since both modes' sessions run at once
+  set spef $folder/parasitics/6_final/typ_$mode.spef
   set target [open $spef w]
   puts -nonewline $target [regsub -line {^\*C_UNIT 1.12 PF} $text "*C_UNIT 1 PF"]
   close $target

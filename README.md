@@ -72,18 +72,28 @@ sign-off and judges what the flow builds.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants through `signoff`, the vectors check, the model's self-tests, the four-state check, the 384x640 cycle count, the flow through placement, the floorplan checks and `signoff --early` |
+| `make ci` | the test command: lock, bench, coverage and mutants through `signoff` for release 1.3's sources and for the patched copy of release 1.4, the vectors check and the model's self-tests of both, the four-state check, the 384x640 cycle count, the flow through placement, the floorplan checks and `signoff --early` |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the band ring and the gather (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
-| `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off run and the own scripts on the final layout |
+| `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off run and the own scripts on release 1.3's layout, then the release 1.4 change on it with its own whole sign-off run, own scripts and mask comparison (`make eco-signoff`) |
 | `make views` | the hand-off views of the final layout: LEF with the L outline, Liberty and SPEF of each corner (one corner a session), netlist, and the SDC of each mode |
 | `make final-image` | the picture of the final layout that `runs/ipm_final.png` copies |
 | `make views-check` | reads the committed LEF, compares its outline and pins with release 1.0's, and times each committed model against the block's own port timing |
 | `make power-ratio` | idle and 25% burst power against full load on the final netlist; fails above 7% and 35% |
 | `make power-report` | power by run, corner, class and unit from the testbench's activity; fails above 34.0 mW on the workload at the typical corner and above 0.05 mW on the spares row |
 | `make clock-budget` | clock insertion at each corner and the window left between `clk` and `axil_clk`; fails below 0.3 ns either way |
-| `make eco-metal ECO_CHANGE=file.tcl` | rewires spare cells in the final database in metal alone and reroutes only the touched nets, into a build folder of its own |
+| `make eco-source` | copies the RTL, model, bench and test cases into `build/eco/src` and applies `eco/withdrawn.patch`, the release 1.4 change |
+| `make eco-synth` | synthesises the patched copy with the flow's own synthesis into `build/ipm-eco/1_synth.v` |
+| `make eco-layout` | applies `eco/withdrawn.tcl` to `build/ipm/6_final.odb` with `make eco-low`, into `build/ipm-eco` |
+| `make eco-views` | the hand-off views of the changed layout in `build/ipm-eco/views` (committed under `eco/views/`) |
+| `make eco-signoff` | the whole `signoff/ipm_eco.toml` run on the changed layout, then `make eco-own` and `make eco-masks` |
+| `make eco-own` | every own script of `make signoff` on the changed layout, with the patched bench where a script simulates |
+| `make eco-masks` | the GDS layers that differ between release 1.3 and the changed layout (`make mask-diff`) |
+| `make eco-timing` | `make eco-metal-timing` on the changed layout, with the flag's nets reported on their own |
+| `make eco-low ECO_CHANGE=file.tcl` | rewires spare cells in the final database in metal alone, routes new and rerouted nets on Metal2 and Metal3 with every other net held, taps nets that only gain pins on their own low segments, into a build folder of its own |
+| `make mask-diff ECO_BUILD=folder` | compares the change's GDS with the base's layer by layer, and fails when Via3 or a layer above differs |
+| `make eco-metal ECO_CHANGE=file.tcl` | rewires spare cells in the final database in metal alone and reroutes only the touched nets on any layer, into a build folder of its own |
 | `make eco-metal-timing ECO_BUILD=folder` | times a metal-only change in both modes at the slow, typical and fast corners, and fails on any negative slack |
 | `make rc-calibrate` | compares the flow's placement and global-route parasitics estimates with the routed extraction on the 50 worst setup endpoints, and derives the wire and layer RC that `flow/scripts/rc.tcl` sets; `RC_CHECK=hold` compares the 50 worst hold endpoints at the fast corner instead |
 | `make route-loss` | times the 50 worst setup endpoints at global route and after detailed routing, and splits each loss by net into layer assignment, detour, coupling, pin access and the estimate's own error |
@@ -178,6 +188,57 @@ Still open at this release:
 * Spacing the long enable wires, the cure for the coupling that leads the
   loss in detailed routing, stopped the global router (GRT-0183) and is not
   in the flow.
+
+## Release 1.4
+
+Release 1.4 adds `STATUS.WITHDRAWN` (bit 7), a sticky flag that records a
+withdrawn commit: a shadow write without `COMMIT` that clears a set pending
+mark with no frame copying the set on that edge. It is made as a change after
+tape-out would be, on the release 1.3 layout, in metal alone with spare cells.
+`doc/interface.rst` specifies the flag and `doc/integration.rst`
+(Programming) says how a driver uses it.
+
+* `rtl/`, `tb/`, `tests/`, `model/` and the flow stay release 1.3's, so that
+  `make` still rebuilds its database byte for byte. The RTL, model and bench
+  changes are one patch, `eco/withdrawn.patch`; the RTL of the base stays
+  frozen at ec2a9e0, and the patch is the one change since, for the reason
+  above. `make eco-source` applies it to a copy in `build/eco/src`.
+* `eco/withdrawn.tcl` wires the flag onto 22 spares of clusters 8, 12 and
+  13 and moves the spare clock gate's enable from its tied flop to the flag's
+  update condition. `make eco-low` routes the change on Metal2 and Metal3
+  alone and holds every other net: no cell is added, removed, moved or
+  resized, 39 nets are rerouted, each named in `runs/release-1.4.rst`, and
+  only the Metal1, Via1, Metal2, Via2 and Metal3 masks change (`make
+  mask-diff`). The LEF is release 1.3's byte for byte.
+* `signoff/ipm_eco.toml` signs the change off with the same limits, its own
+  design file (`eco/design.json`, the patched copy), `[frozen]` against
+  release 1.3's final database with Via3 and every layer above held, and its
+  own views under `eco/views/`. Settings that both configurations share are
+  in `signoff/ipm.common.toml`.
+
+The development pass `dev-1.4` ran `make eco-signoff` on a copy of
+`rel-1.3`'s final database: the whole `ipm_eco` run passed 30 checks and
+failed only `rebuilt` and `record`, since the change's views and figures were
+not yet committed; `make eco-own` (every own script on the changed layout)
+and `make eco-masks` passed. Its figures equal release 1.3's in the table
+above to within a picosecond and 0.002 mW: setup +0.124 ns, hold +0.049 ns,
+33.06 mW, idle 6.14%, bursts 33.39%, 99.5% of flops gated with the flag's
+counted. Hold on the new paths is +0.165 ns at worst (fast corner, into the
+flag), setup +1.593 ns (slow, the gate enable). `runs/release-1.4.rst` has
+the mapping, the rerouted nets, the masks and the timing of every new path.
+
+Release 1.4 is not released yet. Its first build from empty, `rel-1.4a`,
+and the release build `rel-1.4` are recorded in `runs/README.rst` as they
+finish; until the second one passes, the table of targets above stays that
+of `rel-1.3`.
+
+Spares left for a later change: 55 whole clusters and, in the clusters in
+use, `spare_12_flop_0` (whose `Q` a Metal2 clock wire covers, so a change
+must reach it from another side or move that wire), `spare_8_and_or_invert`,
+both flops of cluster 8, and `spare_13_nor`, `spare_13_inverter` and both
+flops of cluster 13: 558 of the 580. The spare clock gate now opens only on the
+flag's updates, so a later change that uses another spare flop must add
+its own load condition to that enable.
 
 ## Rebuilding a release
 
