@@ -400,6 +400,18 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - not run
      - 0
      - 902,706
+   * - ``rel-1.4a``
+     - 8943c57 from an empty build folder; changed views committed as
+       b8df44c
+     - ``--record`` of both configurations, SIGNOFF PASS (ipm 30, ipm_eco
+       31); release 1.3's layout byte for byte ``rel-1.3``'s, the changed one
+       ``dev-1.4``'s
+     - +0.124
+     - 0
+     - +0.049 (fast)
+     - not run
+     - 0
+     - 902,706
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -440,4 +452,6 @@ runs. The records of the runs that decided something are:
 ``signoff.csv`` is written by ``signoff run --record``; the committed one
 holds the figures of the ``--record`` run on ``rel-1.3a`` at e123a4a, which
 the whole run of ``make signoff`` on ``rel-1.3`` matched (``record`` 18 of
-18).
+18), for ``ipm``, and those of the ``--record`` run on ``rel-1.4a`` at
+b8df44c for ``ipm_eco``. The ``ipm`` rows came out unchanged on
+``rel-1.4a``.

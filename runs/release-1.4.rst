@@ -512,3 +512,43 @@ IR 0.219%. ``rel-1.0``'s own build folder is not kept on this machine, so its
 databases could not be compared; where ``rebuild-1.1`` could, only the
 checkout path in the synthesised netlist's source attributes and the dates
 inside the GDS differed.
+
+The release builds
+------------------
+
+``rel-1.4a`` is a fresh clone of 8943c57 with a new, empty build folder:
+``make views eco-synth eco-views`` at the 8 threads that the configuration
+pins. Its release 1.3 placement and final database equal ``rel-1.3``'s byte
+for byte (MD5 beginning ``067dc3c90974`` for ``6_final.odb``), and the
+committed views of release 1.3 equal its rebuilt ones. Its changed layout
+and views equal ``dev-1.4``'s, built with 4 threads, byte for byte (MD5
+beginning ``f4e847f7835b`` for ``6_final.odb``). The changed layout's views
+were committed as b8df44c; then, on that build:
+
+* ``signoff run signoff/ipm.toml --record``: SIGNOFF PASS ipm, 30 passed;
+  the ipm rows of ``runs/signoff.csv`` came out unchanged.
+* ``signoff run signoff/ipm_eco.toml --record``: SIGNOFF PASS ipm_eco, 31
+  passed, ``rebuilt`` 16 of 16, ``frozen`` 15 of 15, DRC and LVS passed; its
+  16 figures were committed as 5daf13b.
+* ``signoff run signoff/ipm_eco.toml --release`` (started before 5daf13b):
+  31 passed, and ``record`` failed because ``runs/signoff.csv`` had no
+  ipm_eco rows yet. The ``--release`` DRC left out the kit's extra rules, as
+  it does above 10,000 cells; the whole runs ran them.
+
+``rel-1.4``, the release build, is a second fresh clone of 5daf13b with
+another empty build folder, running one ``make signoff`` and then
+``signoff run signoff/ipm_eco.toml --release``. It had not finished when
+this record was written, so release 1.4 is not signed off by a release build
+yet.
+
+Not run
+-------
+
+* The release build ``rel-1.4`` to its end, and with it the figures of the
+  README's target table for release 1.4.
+* ``make eco-timing`` on ``rel-1.4a``; its layout equals ``dev-1.4``'s, on
+  which the table above was made.
+* ``--release`` of the base configuration on ``rel-1.4a``; ``rel-1.3``'s
+  passed on the same layout.
+* A spare flop's ``Q`` under a held clock wire (``spare_12_flop_0``) can only
+  be reached by moving that wire, which the stage refuses; no trial was made.

@@ -8,7 +8,9 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: released (1.3).** The RTL is frozen at commit ec2a9e0. Release
+**Status: released (1.3); release 1.4, the `STATUS.WITHDRAWN` flag as a
+metal-only change, signed off on its first build and awaiting its release
+build.** The RTL is frozen at commit ec2a9e0. Release
 1.3 is commit 3337ffe, a drop-in for releases 1.0 (82ff3c4), 1.1 (c0657dc)
 and 1.2 (a1c90da) with the same outline, pins, pin order and port budgets.
 Its flow copies the projection and pyramid unit gates for each cluster of
@@ -227,10 +229,16 @@ counted. Hold on the new paths is +0.165 ns at worst (fast corner, into the
 flag), setup +1.593 ns (slow, the gate enable). `runs/release-1.4.rst` has
 the mapping, the rerouted nets, the masks and the timing of every new path.
 
-Release 1.4 is not released yet. Its first build from empty, `rel-1.4a`,
-and the release build `rel-1.4` are recorded in `runs/README.rst` as they
-finish; until the second one passes, the table of targets above stays that
-of `rel-1.3`.
+The first build of release 1.4 from empty, `rel-1.4a` (a fresh clone of
+8943c57), rebuilt release 1.3's database byte for byte and the changed layout
+byte for byte as `dev-1.4`; its changed views are committed under
+`eco/views/` (b8df44c). On it, `signoff run signoff/ipm_eco.toml --record`
+gave SIGNOFF PASS ipm_eco with 31 passed, and `--record` of `ipm.toml`
+SIGNOFF PASS ipm with 30; the figures are in `runs/signoff.csv` (5daf13b).
+Release 1.4 is not released yet: the release build `rel-1.4`, one `make
+signoff` from a second fresh clone of 5daf13b, had not finished at this
+record, and until it passes, the table of targets above stays that of
+`rel-1.3`.
 
 Spares left for a later change: 55 whole clusters and, in the clusters in
 use, `spare_12_flop_0` (whose `Q` a Metal2 clock wire covers, so a change
@@ -251,6 +259,12 @@ git checkout 3337ffe     # release 1.3; a1c90da for 1.2, c0657dc for 1.1, 82ff3c
 make signoff
 ```
 
+From release 1.4 on, the same `make signoff` first builds and signs off
+release 1.3's database, then applies the patch and the metal-only stage and
+signs off the change with `signoff/ipm_eco.toml`, its own scripts and the
+mask comparison. Release 1.4's commit is named here once its release build
+has passed; 5daf13b is the commit that build runs.
+
 Results repeat at the commit's own thread count, which
 `OPENROAD_THREADS` in `flow/config.mk` sets: 8 for releases 1.2 and 1.3 and
 4 for releases 1.0 and 1.1. Release 1.1's own build started empty at b87ad02
@@ -258,8 +272,12 @@ and was continued at c996640. A fresh clone of c0657dc built from an empty
 folder (`rebuild-1.1` in `runs/README.rst`) gave SIGNOFF PASS with `record`
 18 of 18 and every own script passing, and its databases and final netlist
 equal `rel-1.1`'s byte for byte. Only the checkout path in the synthesised
-netlist's source attributes and the dates inside the GDS differ. Release 1.0
-has not been rebuilt from its commit.
+netlist's source attributes and the dates inside the GDS differ. A fresh
+clone of 82ff3c4 built the same way at 4 threads (`rebuild-1.0`) gave
+SIGNOFF PASS with `record` 18 of 18 and every own script of that commit
+passing; its 15 committed views and the 16 figures of its `runs/signoff.csv`
+equal the rebuilt ones exactly. Release 1.0's own build folder is not kept,
+so its databases were not compared.
 
 ## Release 1.1
 
