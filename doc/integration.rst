@@ -407,6 +407,20 @@ hold by 0.140 ns there and 0.316 ns at the slow corner. The recorded trial
 puts the cluster's buffer, exclusive-or, multiplexer and two inverters in
 front of the flop, which leaves +0.093 ns at the fast corner.
 
+Release 1.4 uses 22 spares of clusters 8, 12 and 13 for ``STATUS.WITHDRAWN``
+(``eco/withdrawn.tcl``) and drives ``spare_clock_gate/GATE`` from the flag's
+update condition, net ``eco_withdrawn_gate``, so the spare subtree switches
+only on a withdrawal, on ``CLEAR`` and under the core reset.
+``spare_clock_enable`` keeps its tied ``D`` and drives nothing; a later
+change that uses another spare flop adds its own load condition to that
+enable instead of moving the tie. ``make eco-low`` is the stage that release
+1.4 uses: it routes on Metal2 and Metal3 alone, so that only the Metal1,
+Via1, Metal2, Via2 and Metal3 masks change, and ``make mask-diff`` lists the
+layers that differ. On the release 1.3 layout the spare subtree clocks its
+flops 2.5 ns after the register unit's at the slow corner (3.89 against
+1.35 ns), so a path from the register unit into a spare flop needs about
+1.3 ns of spare gates ahead of it; release 1.4 spends nine.
+
 Views
 -----
 
