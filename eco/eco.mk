@@ -37,9 +37,14 @@ $(ECO_OUT)/1_synth.v: $(ECO_SRC)/.patched
 	mkdir -p $(ECO_OUT) && cp $(ECO_SYNTH)/1_synth.v $@
 
 # the change on release 1.3's final database
-# Only the base's final database is read; the stage writes into its own folder.
+# Only the base's final database is read; the stage writes into its own folder. It runs again
+# when the content of the base, the change file or the stage's scripts changes.
+ECO_LOW_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,eco_edit.tcl eco_low.tcl eco_low_route.tcl eco_wiring.tcl \
+  drc_check.tcl stream_gds.py load.tcl checks.tcl report.tcl)
+$(ECO_OUT)/digests/layout: $(ECO_BASE)/6_final.odb $(ECO_CHANGE_FILE) $(ECO_LOW_SCRIPTS) $(SDC_FILE) backend-inputs
+	$(digest)
 eco-layout: $(ECO_OUT)/6_final.gds
-$(ECO_OUT)/6_final.gds: $(ECO_BASE)/6_final.odb $(ECO_CHANGE_FILE)
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/digests/layout
 	$(MAKE) --no-print-directory eco-low IPM_BUILD=$(ECO_BASE) ECO_BUILD=$(ECO_OUT) ECO_CHANGE=$(ECO_CHANGE_FILE)
 endif
 

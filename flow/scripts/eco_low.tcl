@@ -1,106 +1,15 @@
 # ipm metal-only change on Metal2 and Metal3
 
 set scripts [file dirname [info script]]
-source $scripts/load.tcl
-source $scripts/checks.tcl
-source $scripts/report.tcl
+source $scripts/eco_edit.tcl
 source $scripts/eco_wiring.tcl
-load_design $::env(ECO_BASE)/6_final.odb
-set ::clock_tree_built 1
-suppress_message STA 1062
-read_checked_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set final $::env(FLOW_RESULTS)/6_final
-set reports $::env(FLOW_RESULTS)/reports
 set scratch $::env(FLOW_RESULTS)/scratch
-file mkdir $reports $scratch
-
-# record the base cells
-set base {}
-foreach inst [$block getInsts] {
-  dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# edit connections only
-# A change file calls eco_connect and eco_disconnect. Each net that they touch keeps the pins
-# that it had on the base layout, from which its rewiring is chosen below.
-set ::base_pins [dict create]
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins PIN/[$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc eco_touch {net} {
-  if {![dict exists $::base_pins [$net getName]]} {
-    dict set ::base_pins [$net getName] [net_pins $net]
-  }
-}
-proc eco_disconnect {instance pin} {
-  set iterm [eco_iterm $instance $pin]
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    eco_touch $net
-  }
-  $iterm disconnect
-  puts "ECO: disconnected $instance/$pin"
-}
-proc eco_connect {instance pin net_name} {
-  set block [ord::get_db_block]
-  set iterm [eco_iterm $instance $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    eco_disconnect $instance $pin
-  }
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $net_name]
-    puts "ECO: created net $net_name"
-  }
-  eco_touch $net
-  $iterm connect $net
-  puts "ECO: connected $instance/$pin to $net_name"
-}
-proc eco_iterm {instance pin} {
-  set inst [[ord::get_db_block] findInst $instance]
-  if {$inst eq "NULL"} {
-    puts "Error: no instance $instance"
-    exit 1
-  }
-  # release a spare's dont_touch, which blocks every change of its connections
-  $inst setDoNotTouch 0
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    puts "Error: $instance has no pin $pin"
-    exit 1
-  }
-  return $iterm
-}
+file mkdir $scratch
 
 # apply the change
-source $::env(ECO_CHANGE)
-if {[dict size $::base_pins] == 0} {
-  puts "Error: $::env(ECO_CHANGE) changes no connection"
-  exit 1
-}
-
-# hold every cell to its base master, place and orientation
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base $name] ||
-      [dict get $base $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    puts "Error: $name is new, moved or resized, which a metal-only change can't do"
-    incr changed
-  }
-}
-if {$changed || [dict size $base] != [llength [$block getInsts]]} {
-  exit 1
-}
+# Each net that it touches keeps the pins that it had on the base layout, from which its
+# rewiring is chosen below.
+eco_apply
 
 # sort the touched nets by what they gain and lose
 # A net that only gains pins keeps its wire and is tapped by a branch. One that loses a pin is

@@ -1,99 +1,22 @@
 # ipm metal-only change
 
-source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] checks.tcl]
-source [file join [file dirname [info script]] report.tcl]
-load_design $::env(ECO_BASE)/6_final.odb
-set ::clock_tree_built 1
-suppress_message STA 1062
-read_checked_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set final $::env(FLOW_RESULTS)/6_final
-set reports $::env(FLOW_RESULTS)/reports
-file mkdir $reports
-
-# record the base cells
-set base {}
-foreach inst [$block getInsts] {
-  dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# edit connections only
-# A change file calls these two procedures. Each net they touch loses its wires and is routed
-# again, and nothing else is rerouted unless the router must move it.
-set ::touched {}
-proc eco_disconnect {instance pin} {
-  set iterm [eco_iterm $instance $pin]
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    dict set ::touched [$net getName] 1
-  }
-  $iterm disconnect
-  puts "ECO: disconnected $instance/$pin"
-}
-proc eco_connect {instance pin net_name} {
-  set block [ord::get_db_block]
-  set iterm [eco_iterm $instance $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    eco_disconnect $instance $pin
-  }
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $net_name]
-    puts "ECO: created net $net_name"
-  }
-  $iterm connect $net
-  dict set ::touched $net_name 1
-  puts "ECO: connected $instance/$pin to $net_name"
-}
-proc eco_iterm {instance pin} {
-  set inst [[ord::get_db_block] findInst $instance]
-  if {$inst eq "NULL"} {
-    puts "Error: no instance $instance"
-    exit 1
-  }
-  # release a spare's dont_touch, which blocks every change of its connections
-  $inst setDoNotTouch 0
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    puts "Error: $instance has no pin $pin"
-    exit 1
-  }
-  return $iterm
-}
+source [file join [file dirname [info script]] eco_edit.tcl]
 
 # start the incremental route and apply the change
+# Each net that the change touches loses its wires and is routed again, and nothing else is
+# rerouted unless the router must move it.
 source [file join [file dirname [info script]] route_setup.tcl]
 global_route -start_incremental
-source $::env(ECO_CHANGE)
-if {[dict size $::touched] == 0} {
-  puts "Error: $::env(ECO_CHANGE) changes no connection"
-  exit 1
-}
-
-# hold every cell to its base master, place and orientation
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base $name] ||
-      [dict get $base $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    puts "Error: $name is new, moved or resized, which a metal-only change can't do"
-    incr changed
-  }
-}
-if {$changed || [dict size $base] != [llength [$block getInsts]]} {
-  exit 1
-}
+eco_apply
 
 # clear the touched nets and route them
-foreach name [dict keys $::touched] {
+foreach name [dict keys $::base_pins] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: wires of [dict size $::touched] nets cleared"
+puts "ECO: wires of [dict size $::base_pins] nets cleared"
 global_route -end_incremental -verbose
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -output_drc $reports/eco_drc.rpt -verbose 1
@@ -133,4 +56,4 @@ puts "ECO: wrote [file tail $final].odb, .def, .v and .gds"
 # report with extracted parasitics
 extract_corners $::env(FLOW_RESULTS)/parasitics/6_final
 stage_report eco [dict create router_markers $markers antenna_violations $antennas \
-  nets_rerouted [dict size $::touched]]
+  nets_rerouted [dict size $::base_pins]]
