@@ -6,7 +6,8 @@ failures in ordinary operation, at limits, on errors and at mode changes, and
 against its budgets. A second reading added cases 11 to 15, the work
 on release 1.1 added cases 16 and 17, the reading of release 1.1 and of
 the plan for release 1.2 added cases 18 to 26, and the reading of release
-1.2 and of the plan for release 1.3 added cases 27 to 35. Each row gives the
+1.2 and of the plan for release 1.3 added cases 27 to 35, the plan for
+release 1.4 added cases 36 to 41, and its release build case 42. Each row gives the
 failing case, its severity, the fix now in :doc:`plan`, and the test or run
 that covers it. Bench runs are named by their plusargs and test vectors by
 their folder under ``tests/cases``.
@@ -314,8 +315,8 @@ their folder under ``tests/cases``.
        compare covers bit 7; the locked bench stays and runs on the base
        configuration.
      - the locked bench on the patched RTL, seen failing ``regs`` once; the
-       base and change bench runs of ``dev-1.4`` and CI (``bench`` and
-       ``eco-bench``)
+       base and change bench runs of ``dev-1.4`` and of the release build
+       ``rel-1.4``, and CI (``bench`` and ``eco-bench``)
    * - 37
      - The bench already lists twelve runs, the most a bench may have, so a
        thirteenth run for the flag fails ``design``.
@@ -341,7 +342,9 @@ their folder under ``tests/cases``.
      - ``ipm_eco.toml`` includes the locked limits and
        ``ipm.common.toml``, with ``eco/design.json`` and ``eco/views/``.
      - the whole ``ipm_eco`` run of ``dev-1.4`` (30 passed; ``rebuilt`` and
-       ``record`` await the committed views and figures)
+       ``record`` awaited the committed views and figures); both whole runs
+       of the release build ``rel-1.4`` (``ipm`` 31 passed, ``ipm_eco`` 32
+       passed with ``rebuilt`` 16 of 16 and ``record`` 18 of 18)
    * - 40
      - The stage rerouted touched nets on Metal2 to Metal5, so ``[frozen]``
        ``layers`` on Via3 and above would fail.
@@ -349,7 +352,8 @@ their folder under ``tests/cases``.
      - ``make eco-low`` routes on Metal2 and Metal3 from the DEF with every
        other net held, and taps nets on their own low segments.
      - ``[frozen]`` 15 of 15 and ``make mask-diff`` (five layers) on
-       ``dev-1.4``; Via3 to Metal5 changed on ``dev-1.4a``
+       ``dev-1.4`` and ``rel-1.4``, and ``[frozen]`` in ``--release`` on
+       ``rel-1.4``; Via3 to Metal5 changed on ``dev-1.4a``
    * - 41
      - The spare subtree clocks its flops 2.5 ns after the register unit at
        the slow corner, so the flag's input misses hold.
@@ -357,3 +361,15 @@ their folder under ``tests/cases``.
      - Nine spare gates in clusters 12, 8 and 13 delay the flag's input.
      - ``dev-1.4a`` (-1.218 ns), ``dev-1.4b`` (-0.148 ns); ``dev-1.4``
        +0.165 ns at the fast corner, +0.494 ns at the slow one
+   * - 42
+     - A tap loads a driver of release 1.3 with a branch and a spare's input
+       that it was not sized for: ``_41839_``, driven by a
+       ``sg13g2_nand4_1``, goes from 0.301 to 0.866 ns of slew at the slow
+       corner in a session on the stage's extraction, and sign-off reads
+       ``spare_12_nand/B`` at 0.85 ns against the 0.87 ns limit.
+     - medium
+     - None in release 1.4, whose layout passes. A later change taps a net
+       with a strong driver or a close spare, and the stage should report
+       each tapped net's slew before and after.
+     - open; sign-off's ``electrical`` check on ``rel-1.4`` (passing, 20 ps
+       left) and the slew table in ``runs/release-1.4.rst``

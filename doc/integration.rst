@@ -427,7 +427,12 @@ Views
 ``make views`` writes the hand-off views of the final layout into the build
 folder, and the LEF, Liberty and SDC views are also committed under
 ``views/``. Each committed view begins with a line naming ``make views``, and
-sign-off compares it with the one just built.
+sign-off compares it with the one just built. These are release 1.3's.
+Release 1.4's views are committed under ``eco/views/`` (``make eco-views``):
+the same files, the LEF byte for byte release 1.3's, the timing models and
+constraints of the changed layout, and the spare list with the 22 spares
+that the change uses marked ``used``. Take a release's views from its own
+folder.
 
 .. list-table::
    :header-rows: 1

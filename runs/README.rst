@@ -412,6 +412,28 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - not run
      - 0
      - 902,706
+   * - ``rel-1.4``
+     - e090e0b from an empty build folder
+     - ``make signoff`` (SIGNOFF PASS ipm 31, ipm_eco 32, every own script)
+       and ``--release`` of ipm_eco, SIGNOFF PASS; both final layouts byte
+       for byte ``rel-1.4a``'s
+     - +0.124
+     - 0
+     - +0.049 (fast)
+     - not run
+     - 0
+     - 902,706
+   * - ``share-1.4``
+     - 7bb04e5 (working tree), ``make eco-layout`` and ``make eco-metal``
+       on ``rel-1.4a``'s release 1.3 database
+     - the changed layout byte for byte ``rel-1.4``'s; the trial change
+       byte for byte as with the scripts of e090e0b
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 902,706
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -446,12 +468,15 @@ runs. The records of the runs that decided something are:
   ``dev-1.3c``, the unit-gate copies ``dev-1.3`` to ``dev-1.3d``, the loss
   from global to detailed routing, the hold calibration and ``rebuild-1.1``.
 * ``release-1.4.rst``: the ``STATUS.WITHDRAWN`` change on the release 1.3
-  layout, its spare mapping, rerouted nets, masks and timing, the
-  development runs ``dev-1.4a`` to ``dev-1.4`` and ``rebuild-1.0``.
+  layout, its spare mapping, rerouted nets, masks, timing and the slew on
+  its tapped nets, the development runs ``dev-1.4a`` to ``dev-1.4``,
+  ``rebuild-1.0``, the release builds ``rel-1.4a`` and ``rel-1.4``, and
+  ``share-1.4``.
 
 ``signoff.csv`` is written by ``signoff run --record``; the committed one
 holds the figures of the ``--record`` run on ``rel-1.3a`` at e123a4a, which
 the whole run of ``make signoff`` on ``rel-1.3`` matched (``record`` 18 of
 18), for ``ipm``, and those of the ``--record`` run on ``rel-1.4a`` at
 b8df44c for ``ipm_eco``. The ``ipm`` rows came out unchanged on
-``rel-1.4a``.
+``rel-1.4a``, and the whole runs of ``make signoff`` on ``rel-1.4`` matched
+both sets (``record`` 18 of 18 each).

@@ -346,6 +346,41 @@ at ``s_axil_rdata[7]``. ``make clock-budget`` on the changed layout leaves
 ``dev-1.4a``, without the delay, the paths from ``axil_clk`` into the flag
 left only 0.098 ns at the fast corner.
 
+Slew on the tapped nets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A tap adds its branch's wire and a spare's input to a driver that release
+1.3 sized without them, and the stage does not look at the driver's
+strength. On ``rel-1.4``'s changed layout, sign-off's ``electrical`` check
+reads ``spare_12_nand/B`` at 0.85 ns against the 0.87 ns limit at the slow
+corner, in both modes: the least slew margin of the layout, where release
+1.3's was ``u_l0_bank[0].u_macro/A_DIN[51]`` at 0.5425 of 0.5952 ns. An
+OpenROAD session on each layout's slow extraction (``func``, slow Liberty,
+the stage's ``parasitics/6_final/slow.spef``) gives the tapped nets' slew,
+in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net, driver
+     - Release 1.3
+     - Release 1.4
+   * - ``_41839_``, ``sg13g2_nand4_1`` (branch to ``spare_12_nand/B``)
+     - 0.301
+     - 0.866
+   * - ``_41836_``, ``sg13g2_a21oi_1`` (to ``spare_12_nor/A``)
+     - 0.133
+     - 0.601
+   * - ``net11910``, ``sg13g2_buf_1`` (to ``spare_13_and_or_invert/A1``)
+     - 0.292
+     - 0.684
+
+The check passes, and the paths through these nets keep their slack (the
+layout's worst setup and hold paths are release 1.3's), but the margin on
+``_41839_`` is 4 to 20 ps. A later change should tap a net whose driver is
+strong enough or whose spare is close, and the stage should report each
+tapped net's slew before and after; neither was done for this release.
+
 Power
 -----
 
@@ -535,20 +570,52 @@ were committed as b8df44c; then, on that build:
   ipm_eco rows yet. The ``--release`` DRC left out the kit's extra rules, as
   it does above 10,000 cells; the whole runs ran them.
 
-``rel-1.4``, the release build, is a second fresh clone of 5daf13b with
-another empty build folder, running one ``make signoff`` and then
-``signoff run signoff/ipm_eco.toml --release``. It had not finished when
-this record was written, so release 1.4 is not signed off by a release build
-yet.
+``rel-1.4``, the release build, is a second fresh clone with another empty
+build folder, of e090e0b: 5daf13b with the README, ``doc/integration.rst``
+and this record brought up to date, and no other file changed. It ran one
+``make signoff`` at the 8 threads that the configuration pins (2 h 50 min,
+with other runs beside it) and then ``signoff run signoff/ipm_eco.toml
+--release``:
+
+* ``make signoff`` exited 0. The whole ``ipm`` run gave ``SIGNOFF PASS ipm:
+  31 passed`` with ``record`` 18 of 18 and ``rebuilt`` 16 of 16, and every
+  own script passed on release 1.3's layout. Its final database equals
+  ``rel-1.3``'s byte for byte (MD5 beginning ``067dc3c90974``).
+* The change then ran in the same ``make signoff``: the whole ``ipm_eco``
+  run gave ``SIGNOFF PASS ipm_eco: 32 passed`` (not applicable: ``levels``,
+  ``faults``) with ``rebuilt`` 16 of 16, ``frozen`` 15 of 15 and ``record``
+  18 of 18; ``make eco-own`` passed every own script on the changed layout,
+  and ``make eco-masks`` found 5 of 34 layers changed, none of them held.
+  The changed layout's database, DEF and netlist equal ``rel-1.4a``'s and
+  ``dev-1.4``'s byte for byte (MD5 beginning ``f4e847f7835b`` for
+  ``6_final.odb``).
+* ``signoff run signoff/ipm_eco.toml --release``: ``SIGNOFF PASS ipm_eco:
+  32 passed``. Its DRC left out the kit's extra rules, as it does above
+  10,000 cells; the whole run ran them.
+
+Every figure of both whole runs equals the ``--record`` runs on
+``rel-1.4a``; only the bench's wall-clock time and the build paths in the
+reports differ. Release 1.4 is e090e0b, signed off by ``rel-1.4``.
+
+After the release, 7bb04e5 moved the loading, the editing procedures and
+the cell check that ``flow/scripts/eco_metal.tcl`` and
+``flow/scripts/eco_low.tcl`` both repeated into ``flow/scripts/eco_edit.tcl``,
+and made ``make eco-layout`` follow the content of its inputs. On
+``rel-1.4a``'s release 1.3 database (``share-1.4``), ``make eco-layout`` at
+4 threads wrote a database, DEF and netlist equal byte for byte to
+``rel-1.4``'s, and ``make eco-metal`` with ``runs/metal-eco-trial.tcl``
+at 3 threads wrote the same files with the scripts before and after the
+move. A change file that resizes a spare and one that changes no connection
+each stopped the stage.
 
 Not run
 -------
 
-* The release build ``rel-1.4`` to its end, and with it the figures of the
-  README's target table for release 1.4.
-* ``make eco-timing`` on ``rel-1.4a``; its layout equals ``dev-1.4``'s, on
-  which the table above was made.
-* ``--release`` of the base configuration on ``rel-1.4a``; ``rel-1.3``'s
+* ``make eco-timing`` on ``rel-1.4``; its changed layout equals
+  ``dev-1.4``'s, on which the table of new paths above was made.
+* ``--release`` of the base configuration on ``rel-1.4``; ``rel-1.3``'s
   passed on the same layout.
 * A spare flop's ``Q`` under a held clock wire (``spare_12_flop_0``) can only
   be reached by moving that wire, which the stage refuses; no trial was made.
+* No change to the mapping for the slew on the tapped nets (above); the
+  stage does not report a tapped net's slew.

@@ -8,38 +8,41 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: released (1.3); release 1.4, the `STATUS.WITHDRAWN` flag as a
-metal-only change, signed off on its first build and awaiting its release
-build.** The RTL is frozen at commit ec2a9e0. Release
-1.3 is commit 3337ffe, a drop-in for releases 1.0 (82ff3c4), 1.1 (c0657dc)
-and 1.2 (a1c90da) with the same outline, pins, pin order and port budgets.
-Its flow copies the projection and pyramid unit gates for each cluster of
-their sinks, so that their enables no longer lose 2 ns to the clock tree,
-and holds the ECO to its margins. It was built twice from empty build
-folders. The second build, `rel-1.3`, ran one `make signoff` on the release
-commit and gave SIGNOFF PASS in the whole run and with `--release`, with
-every own script passing, and its final layout is byte for byte that of the
-first build, `rel-1.3a`. Setup in `func` at the slow corner is +0.124 ns,
-against the +0.10 ns asked. `runs/release-1.3.rst` records the cause, the
-attempts, the builds and what stays open.
+**Status: released (1.4).** Release 1.4 is commit e090e0b: release 1.3's
+layout with one register flag, `STATUS.WITHDRAWN`, added as a metal-only
+change on spare cells. It is a drop-in for releases 1.0 to 1.3, with the LEF
+byte for byte release 1.3's and the same outline, pins, pin order and port
+budgets. Its release build, `rel-1.4`, ran one `make signoff` on a fresh
+clone with an empty build folder: SIGNOFF PASS on release 1.3's layout
+(`signoff/ipm.toml`, 31 passed) and on the changed one
+(`signoff/ipm_eco.toml`, 32 passed), every own script passing on both, then
+SIGNOFF PASS with `--release` on the change. Both layouts are byte for byte
+those of the first build from empty, `rel-1.4a`, and release 1.3's is byte
+for byte that of `rel-1.3`. The RTL in `rtl/` stays frozen at ec2a9e0 and
+rebuilds release 1.3; release 1.4's RTL is that with `eco/withdrawn.patch`
+applied. Setup in `func` at the slow corner is +0.124 ns, against the
++0.10 ns asked. `runs/release-1.4.rst` records the change and its builds,
+and `runs/release-1.3.rst` the layout that it is made on.
 
-![Routed and filled layout of release 1.3: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
+![Routed and filled layout of release 1.3, which release 1.4 changes in Metal1 to Metal3 wiring alone: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
 ## Targets and measured results
 
-Every figure below comes from the release build `rel-1.3` of commit 3337ffe:
-the whole `signoff` run of `make signoff`, which matched the recorded
-`runs/signoff.csv` (from the `--record` run on the first clean build
-`rel-1.3a`, whose final layout `rel-1.3` reproduced byte for byte), the
-`--release` run, and the own scripts that `make signoff` ran on the final
-netlist and database. The figures of releases 1.0 to 1.2 are in
+Every figure below comes from the release build `rel-1.4` of commit e090e0b
+and is of release 1.4, the changed layout: the whole `signoff/ipm_eco.toml`
+run of `make signoff`, which matched the recorded `runs/signoff.csv` (from
+the `--record` run on the first clean build `rel-1.4a`, whose layouts
+`rel-1.4` reproduced byte for byte), the `--release` run, and the own
+scripts that `make eco-own` ran on the changed netlist and database. Where
+release 1.3's layout (the `ipm` run of the same build, equal to `rel-1.3`)
+differs, the row says so. The figures of releases 1.0 to 1.2 are in
 `runs/release-1.0.rst`, `runs/release-1.1.rst` and `runs/release-1.2.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.124 ns (TNS 0) in `func` and +2.522 ns in `shift` at the slow corner, against the +0.10 ns asked of the release; hold +0.049 ns at worst (fast corner); every mode and corner met | `signoff` |
-| Slew | at most 0.87 ns (both modes' constraints) and the library's limits | no pin over at any corner | `signoff` |
-| `clk` to `axil_clk` window | `axil_clk` from 0.3 ns before to 0.3 ns after `clk` at every corner | met in both modes at every corner; at the fast corner 0.110 ns to spare early and 0.090 ns late | `signoff`, `make clock-budget` |
+| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.124 ns (TNS 0) in `func` and +2.522 ns in `shift` at the slow corner, against the +0.10 ns asked of the release; hold +0.049 ns at worst (fast corner); every mode and corner met; the change's new paths keep hold +0.165 ns and setup +1.593 ns at worst (`make eco-timing` on `dev-1.4`, whose layout `rel-1.4` equals) | `signoff`, `make eco-timing` |
+| Slew | at most 0.87 ns (both modes' constraints) and the library's limits | no pin over at any corner; the least margin is `spare_12_nand/B` on a tapped net, 0.85 of 0.87 ns at the slow corner (release 1.3: an SRAM input, 0.5425 of 0.5952 ns), listed under Release 1.4 | `signoff` |
+| `clk` to `axil_clk` window | `axil_clk` from 0.3 ns before to 0.3 ns after `clk` at every corner | met in both modes at every corner; at the fast corner 0.110 ns to spare early and 0.091 ns late (release 1.3: 0.090 ns) | `signoff`, `make clock-budget` |
 | Port registers | within 0.5 ns of the mean clock arrival | 0.286 ns at worst (slow corner, `clk`), 0.275 ns on `axil_clk` | `signoff` |
 | Clock-pin slew, typical corner | at most 150 ps | 103.0 ps | `signoff` |
 | Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | `signoff` bench, `test=workload` |
@@ -47,20 +50,20 @@ netlist and database. The figures of releases 1.0 to 1.2 are in
 | Idle standard-cell power | at most 15% of full load (release target 7%, which `make power-ratio` holds) | 6.14% (1.39 of 22.59 mW, typical corner, extracted parasitics) | `make power-ratio` |
 | 25% bursts | at most 40% of full load (release target 35%, which `make power-ratio` holds) | 33.39% (7.54 mW) | `make power-ratio` |
 | Spare cells with their clock subtree | at most 0.05 mW at every load (release target) | 0.007 mW at the typical corner in every run, 0.0085 mW at the fast corner | `make power-report` |
-| Flops behind clock gates | at least 90% | 99.5% (5,918 of 5,946 in the final netlist; the 116 spare flops, all behind the spare gate, left out as unused) | `make gated-flops` |
+| Flops behind clock gates | at least 90% | 99.5% (5,919 of 5,946 in the changed netlist, the flag's flop `spare_12_flop_1` counted; the 115 other spare flops, all behind the spare gate, and the unused enable flop left out; release 1.3: 5,918) | `make gated-flops` |
 | Multiplier and filter operands in empty stages | hold still | no change in the workload, idle, burst and directed runs | `make operand-check` |
 | Power on the workload | at most 34.0 mW at the typical corner (release target) | 33.06 mW (22.23 mW cells, 10.82 mW SRAMs) in sign-off; 33.48 mW in the power report (22.59 mW cells, 10.89 mW SRAMs), which fails above 34.0 mW | `signoff`, `make power-report` |
 | Static IR drop | at most 3% per rail | 0.260% on VDD, 0.254% on VSS, fed at the strap ends | `signoff` |
 | DRC and LVS | clean | 0 violations of 862 KLayout rules; LVS clean on 190,864 instances | `signoff` |
 | Starting utilization | 52% | 52.20% of the L core, with 15,157 um2 of spares, the spare clock gate, its enable flop and their tie cells beside it (0.42%) | `make utilization` |
 | Final utilization | reported | 57.97% of the L core | `make final-floorplan` |
-| Planned size | about 31,000 cells | 41,061 logic cells, 60,152 placed cells with buffers, clock tree, repair and spares | `signoff` |
-| Spare cells | about 1% of the logic cells, within about 150 um of each | 580 spares in 58 clusters (1.1% of the logic cells), at most 141.5 um from a logic cell outside the SRAM channels, and the spare clock gate with its enable flop | `make views` (`views/ipm_spares.csv`) |
+| Planned size | about 31,000 cells | 60,152 placed cells with buffers, clock tree, repair and spares, as in release 1.3; the patched RTL synthesises to 41,017 logic cells (release 1.3: 41,061) | `signoff` |
+| Spare cells | about 1% of the logic cells, within about 150 um of each | 580 spares in 58 clusters (1.1% of the logic cells), at most 141.5 um from a logic cell outside the SRAM channels, and the spare clock gate with its enable flop; 22 in use by release 1.4, 558 free | `make views` (`eco/views/ipm_spares.csv`) |
 | Scan chains | eight, seven on `clk` | 8 chains, longest 789 flops, every one shifts | `make scan-flush` |
-| Line and branch coverage | at least 90% each | 99.2% of lines, 98.9% of branches | `signoff` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20); the three survivors break rules that `make formal-rules` proves | `signoff`, `make formal-rules` |
-| Outline | bounding box at most 4,655,000 um2 | 4,654,535 um2 (2642.4 by 1761.48 um), LEF identical to release 1.0 | `signoff`, `make views-check` |
-| Hand-off views | rebuilt views equal the committed ones | 16 of 16 equal; 144 of 144 model port checks within 20 ps of the block's (16 ps at worst) | `signoff`, `make views-check` |
+| Line and branch coverage | at least 90% each | 99.2% of lines, 98.9% of branches of the patched RTL (the same on release 1.3's) | `signoff` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20) on the patched RTL, as on release 1.3's; the three survivors break rules that `make formal-rules` proves | `signoff`, `make formal-rules` |
+| Outline | bounding box at most 4,655,000 um2 | 4,654,535 um2 (2642.4 by 1761.48 um), LEF byte for byte release 1.3's and its outline and pins those of release 1.0 | `signoff`, `make views-check` |
+| Hand-off views | rebuilt views equal the committed ones | 16 of 16 in `eco/views/` equal; 144 of 144 model port checks within 20 ps of the block's (16 ps at worst) | `signoff`, `make eco-own` |
 
 The run names are those of `runs/README.rst`.
 
@@ -172,8 +175,9 @@ changes the flow alone.
 | The ECO exits only above its setup and hold margins, and hold repair keeps setup above 0.1 ns | The second ECO round of release 1.2 left +0.002 ns as it found it; coupling on long channel wires, which only the extraction shows, leads the loss in detailed routing (`make route-loss`) |
 | `make power-ratio` fails above 7% and 35%, `make power-report` above 34.0 mW | The release targets were checked by reading only |
 
-Release 1.3 is commit 3337ffe, signed off by the release build `rel-1.3`
-described above, whose figures the table above gives. Setup is limited by
+Release 1.3 is commit 3337ffe, signed off by the release build `rel-1.3`.
+Its figures equal those of the table above except where a row gives release
+1.3's beside them. Setup is limited by
 the pyramid's copied gates (+0.124 ns), then by the projection window's
 registers (+0.187 ns). `runs/release-1.3.rst` has the per-gate tables, the
 attempts, the routing loss and the builds, and `runs/metal-eco-trial.rst` the
@@ -222,8 +226,8 @@ The development pass `dev-1.4` ran `make eco-signoff` on a copy of
 `rel-1.3`'s final database: the whole `ipm_eco` run passed 30 checks and
 failed only `rebuilt` and `record`, since the change's views and figures were
 not yet committed; `make eco-own` (every own script on the changed layout)
-and `make eco-masks` passed. Its figures equal release 1.3's in the table
-above to within a picosecond and 0.002 mW: setup +0.124 ns, hold +0.049 ns,
+and `make eco-masks` passed. Its figures equal release 1.3's to within a
+picosecond and 0.002 mW: setup +0.124 ns, hold +0.049 ns,
 33.06 mW, idle 6.14%, bursts 33.39%, 99.5% of flops gated with the flag's
 counted. Hold on the new paths is +0.165 ns at worst (fast corner, into the
 flag), setup +1.593 ns (slow, the gate enable). `runs/release-1.4.rst` has
@@ -235,10 +239,26 @@ byte for byte as `dev-1.4`; its changed views are committed under
 `eco/views/` (b8df44c). On it, `signoff run signoff/ipm_eco.toml --record`
 gave SIGNOFF PASS ipm_eco with 31 passed, and `--record` of `ipm.toml`
 SIGNOFF PASS ipm with 30; the figures are in `runs/signoff.csv` (5daf13b).
-Release 1.4 is not released yet: the release build `rel-1.4`, one `make
-signoff` from a second fresh clone of 5daf13b, had not finished at this
-record, and until it passes, the table of targets above stays that of
-`rel-1.3`.
+The release build `rel-1.4`, a second fresh clone, of e090e0b (5daf13b with
+the records brought up to date), ran one `make signoff` and then
+`--release`, as the status above says; every figure of its whole runs equals
+those recorded on `rel-1.4a`. Release 1.4 is e090e0b.
+
+Still open at this release:
+
+* Three taps load drivers of release 1.3 that were not sized for a branch:
+  `_41839_`, from a `sg13g2_nand4_1`, reaches 0.85 ns of slew at
+  `spare_12_nand/B` at the slow corner against the 0.87 ns limit (0.30 ns
+  before the change). It passes, with 20 ps left; `runs/release-1.4.rst`
+  (Slew on the tapped nets) has the three nets. The stage does not report a
+  tapped net's slew.
+* Mutants 23, 96 and 106 survive the patched bench as they survive release
+  1.3's, and only `make formal-rules` catches them. The lumped clock-pin
+  capacitance of the timing models, the `--release` DRC without the kit's
+  extra rules, and setup limited by the pyramid's copied gates (+0.124 ns)
+  stand as in release 1.3.
+* `make eco-timing` was not run on `rel-1.4`; the table of new paths comes
+  from `dev-1.4`, whose layout `rel-1.4` equals byte for byte.
 
 Spares left for a later change: 55 whole clusters and, in the clusters in
 use, `spare_12_flop_0` (whose `Q` a Metal2 clock wire covers, so a change
@@ -255,18 +275,20 @@ pointing to an empty folder:
 
 ```
 git clone <repository> ipm && cd ipm
-git checkout 3337ffe     # release 1.3; a1c90da for 1.2, c0657dc for 1.1, 82ff3c4 for 1.0
+git checkout e090e0b     # release 1.4; 3337ffe for 1.3, a1c90da for 1.2, c0657dc for 1.1, 82ff3c4 for 1.0
 make signoff
 ```
 
 From release 1.4 on, the same `make signoff` first builds and signs off
 release 1.3's database, then applies the patch and the metal-only stage and
 signs off the change with `signoff/ipm_eco.toml`, its own scripts and the
-mask comparison. Release 1.4's commit is named here once its release build
-has passed; 5daf13b is the commit that build runs.
+mask comparison. At e090e0b that one `make signoff` gave both layouts of
+release 1.4 (`rel-1.4`). Commits after it move shared code of the
+metal-only stages into `flow/scripts/eco_edit.tcl` (7bb04e5), which rebuilt
+the changed layout byte for byte (`share-1.4`).
 
 Results repeat at the commit's own thread count, which
-`OPENROAD_THREADS` in `flow/config.mk` sets: 8 for releases 1.2 and 1.3 and
+`OPENROAD_THREADS` in `flow/config.mk` sets: 8 for releases 1.2 to 1.4 and
 4 for releases 1.0 and 1.1. Release 1.1's own build started empty at b87ad02
 and was continued at c996640. A fresh clone of c0657dc built from an empty
 folder (`rebuild-1.1` in `runs/README.rst`) gave SIGNOFF PASS with `record`
