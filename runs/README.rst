@@ -416,7 +416,8 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - e090e0b from an empty build folder
      - ``make signoff`` (SIGNOFF PASS ipm 31, ipm_eco 32, every own script)
        and ``--release`` of ipm_eco, SIGNOFF PASS; both final layouts byte
-       for byte ``rel-1.4a``'s
+       for byte ``rel-1.4a``'s; afterwards ``make eco-timing`` and
+       ``--release`` of ipm passed
      - +0.124
      - 0
      - +0.049 (fast)

@@ -597,6 +597,11 @@ Every figure of both whole runs equals the ``--record`` runs on
 ``rel-1.4a``; only the bench's wall-clock time and the build paths in the
 reports differ. Release 1.4 is e090e0b, signed off by ``rel-1.4``.
 
+Afterwards, on the same build: ``make eco-timing`` passed, and every slack
+of its six sessions, the paths through the flag's nets included, equals
+``dev-1.4``'s in the table of new paths above; ``signoff run signoff/ipm.toml
+--release`` on release 1.3's layout gave ``SIGNOFF PASS ipm: 31 passed``.
+
 After the release, 7bb04e5 moved the loading, the editing procedures and
 the cell check that ``flow/scripts/eco_metal.tcl`` and
 ``flow/scripts/eco_low.tcl`` both repeated into ``flow/scripts/eco_edit.tcl``,
@@ -611,10 +616,6 @@ each stopped the stage.
 Not run
 -------
 
-* ``make eco-timing`` on ``rel-1.4``; its changed layout equals
-  ``dev-1.4``'s, on which the table of new paths above was made.
-* ``--release`` of the base configuration on ``rel-1.4``; ``rel-1.3``'s
-  passed on the same layout.
 * A spare flop's ``Q`` under a held clock wire (``spare_12_flop_0``) can only
   be reached by moving that wire, which the stage refuses; no trial was made.
 * No change to the mapping for the slew on the tapped nets (above); the
