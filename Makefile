@@ -19,8 +19,6 @@ all: place
 -include flow/rc.mk
 -include scripts/views.mk
 -include scripts/power.mk
--include eco/eco.mk
--include scripts/eco_own.mk
 
 # Fast checks of every landing
 ci:
@@ -42,14 +40,12 @@ early: $(BUILD)/ipm/3_place.odb
 # The own scripts read the final layout of $(IPM_BUILD), except the starting utilization, which
 # is a floorplan figure. They run on after a failure, so that every miss is reported.
 SIGNOFF_JOBS ?= 8
-# Release 1.3's layout is signed off first, then the metal-only change on it (eco/eco.mk).
 signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(IPM_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ipm; \
 	  status=$$?; \
 	  $(MAKE) --no-print-directory -k OWN_STAGE=final grid-cycles x-check operand-check gated-flops power-ratio \
 	    power-report scan-flush utilization final-floorplan ir-sources clock-budget views-check \
 	  || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  exit $$status
 
 # picture of the final layout, which runs/ipm_final.png is a copy of

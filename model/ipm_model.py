@@ -11,6 +11,10 @@ LOD_MAX = 47
 LINE_ERROR = 1 << 4
 FRAME_ERROR = 1 << 5
 WINDOW = 1 << 6
+WITHDRAWN = 1 << 7
+
+# The vectors leave WITHDRAWN out, because the testbench adds writes of its own around every case and follows the
+# flag itself.
 STATUS_MASK = 0xFFFF0070
 
 SEED = [((1 << 18) + 129 + 2 * i) // (2 * (129 + 2 * i)) for i in range(64)]
@@ -39,20 +43,42 @@ def last_row(src_rows, level):
 MIN_SRC_ROWS = 16
 
 
+def empty_set():
+    return {"h": [0] * 9, "width": 0, "height": 0, "src_rows": 0, "border": 0, "enable": 0}
+
+
 class Registers:
     def __init__(self):
-        self.shadow = {"h": [0] * 9, "width": 0, "height": 0, "src_rows": 0, "border": 0, "enable": 0}
+        self.shadow = empty_set()
         self.pending = False
-        self.frame = copy_set(self.shadow)
+        self.withdrawn = False
+        self.frame = empty_set()
 
-    def write(self, address, data):
-        data &= 0xFFFFFFFF
-        commit = False
+    def read(self, address):
         if address == 0x00:
-            if data & 4:
-                raise ValueError("CTRL.CLEAR is not modelled, because its effect depends on timing")
+            return self.shadow["enable"]
+        if address == 0x08:
+            return self.shadow["width"] | (self.shadow["height"] << 16)
+        if address == 0x0C:
+            return self.shadow["src_rows"]
+        if address == 0x10:
+            return self.shadow["border"]
+        if 0x20 <= address <= 0x40 and address % 4 == 0:
+            return self.shadow["h"][(address - 0x20) // 4] & 0xFFFFFFFF
+        return 0
+
+    def write(self, address, data, strobe=0xF):
+        """Apply one landed write. A frame start before it stands for a copy edge on or before its landing edge."""
+        if strobe & field_bytes(address) == 0:
+            return
+        lanes = sum(0xFF << (8 * lane) for lane in range(4) if strobe >> lane & 1)
+        data = (self.read(address) & ~lanes) | (data & lanes)
+        commit = False
+        clear = False
+        if address == 0x00:
             self.shadow["enable"] = data & 1
             commit = bool(data & 2)
+            clear = bool(data & 4)
         elif address == 0x08:
             self.shadow["width"] = data & 0xFFC
             self.shadow["height"] = (data >> 16) & 0xFFF
@@ -60,10 +86,14 @@ class Registers:
             self.shadow["src_rows"] = data & 0x3FF
         elif address == 0x10:
             self.shadow["border"] = data & 0xFF
-        elif 0x20 <= address <= 0x40 and address % 4 == 0:
-            self.shadow["h"][(address - 0x20) // 4] = wrap(data, 32)
         else:
-            return
+            self.shadow["h"][(address - 0x20) // 4] = wrap(data, 32)
+
+        # withdraw a pending set unless this write commits again
+        withdraws = self.pending and not commit
+        if clear:
+            self.withdrawn = False
+        self.withdrawn |= withdraws
         self.pending = commit
 
     def start_frame(self):
@@ -72,6 +102,27 @@ class Registers:
             self.frame["src_rows"] = max(self.frame["src_rows"], MIN_SRC_ROWS)
             self.pending = False
         return copy_set(self.frame)
+
+    def reset_core(self):
+        self.pending = False
+        self.withdrawn = False
+        self.frame = empty_set()
+
+    # An AXI4-Lite reset clears the mark without withdrawing, so WITHDRAWN stays as it is.
+    def reset_axil(self):
+        self.shadow = empty_set()
+        self.pending = False
+
+
+def field_bytes(address):
+    """Byte lanes that hold a field of a shadow register."""
+    if address in (0x00, 0x10):
+        return 0x1
+    if address == 0x0C:
+        return 0x3
+    if address == 0x08 or (0x20 <= address <= 0x40 and address % 4 == 0):
+        return 0xF
+    return 0
 
 
 def copy_set(parameters):
@@ -117,7 +168,10 @@ def receive(beats, writes):
                 if len(frame.rows) < frame.parameters["src_rows"]:
                     flags |= FRAME_ERROR
             while write_index < len(writes) and writes[write_index][0] <= frame_number:
-                registers.write(writes[write_index][1], writes[write_index][2])
+                _, address, value = writes[write_index]
+                if address == 0x00 and value & 4:
+                    raise ValueError("CTRL.CLEAR in a case is not modelled, because its effect on the error flags depends on timing")
+                registers.write(address, value)
                 write_index += 1
             frame = Frame(registers.start_frame())
             frame_number += 1
@@ -153,6 +207,8 @@ def receive(beats, writes):
 
     if frame is not None and frame.parameters["enable"] and len(frame.rows) < frame.parameters["src_rows"]:
         raise ValueError("the last frame of the stream is incomplete and would never end")
+    if registers.withdrawn:
+        flags |= WITHDRAWN
     return frames, flags
 
 

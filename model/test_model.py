@@ -150,6 +150,79 @@ def test_pending_mark():
     print("pending mark: COMMIT copies, a later shadow write cancels, other addresses do not")
 
 
+def test_write_strobes():
+    registers = ipm_model.Registers()
+    registers.write(0x08, 0x0FFF0FFF)
+    registers.write(0x08, 0x01230450, 0b0101)
+    assert registers.read(0x08) == 0x0F230F50
+    registers.write(0x0C, 0xFFFF0123, 0b1100)
+    registers.write(0x20, -2, 0b0001)
+    assert registers.read(0x0C) == 0 and registers.shadow["h"][0] == 0xFE
+    registers.write(0x00, 0x3, 0b1110)
+    assert not registers.pending and registers.read(0x00) == 0
+    print("write strobes: enabled bytes merge, a write of no field byte changes nothing")
+
+
+def test_withdrawn():
+    registers = ipm_model.Registers()
+
+    # writes that do not withdraw a pending commit
+    registers.write(0x10, 7)
+    registers.write(0x00, 3)
+    registers.write(0x00, 3)
+    for address, strobe in ((0x04, 0xF), (0x14, 0xF), (0x21, 0xF), (0x00, 0b1110), (0x10, 0b1110), (0x0C, 0b1100),
+                            (0x08, 0)):
+        registers.write(address, 0xFFFFFFF8, strobe)
+    assert registers.pending and not registers.withdrawn
+
+    # a copy before the write leaves nothing to withdraw
+    assert registers.start_frame()["border"] == 7
+    registers.write(0x10, 9)
+    assert not registers.withdrawn
+
+    # a shadow write after COMMIT withdraws, and the frame keeps the set before
+    registers.write(0x00, 3)
+    registers.write(0x10, 5)
+    assert registers.withdrawn and not registers.pending
+    assert registers.start_frame()["border"] == 7
+
+    # CLEAR with COMMIT clears the flag and keeps the mark, CLEAR alone withdraws again
+    registers.write(0x00, 3)
+    registers.write(0x00, 7)
+    assert registers.pending and not registers.withdrawn
+    registers.write(0x00, 5)
+    assert registers.withdrawn and not registers.pending
+    registers.write(0x00, 5)
+    assert not registers.withdrawn
+
+    # an AXI4-Lite reset clears the mark without withdrawing and keeps the flag, a core reset clears it
+    registers.write(0x00, 3)
+    registers.reset_axil()
+    assert not registers.pending and not registers.withdrawn
+    registers.write(0x00, 3)
+    registers.write(0x20, 1)
+    registers.reset_axil()
+    assert registers.withdrawn
+    registers.reset_core()
+    assert not registers.withdrawn
+
+    # a case reports the flag beside the error flags, and refuses CLEAR
+    line = [0x0d0c] * 255 + [0x10000 | 0x0d0c]
+    beats = [0x20000 | line[0]] + line[1:] + line * 15
+    writes = [(0, 0x0C, 16), (0, 0x08, 4 | (1 << 16)), (0, 0x00, 3), (0, 0x10, 1)]
+    _, flags = ipm_model.receive(beats, writes)
+    assert flags == ipm_model.WITHDRAWN
+    _, flags = ipm_model.receive(beats, writes[:3])
+    assert flags == 0
+    try:
+        ipm_model.receive(beats, writes + [(0, 0x00, 4)])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a case with CTRL.CLEAR was accepted")
+    print("withdrawn: set by a shadow write after COMMIT, kept by the AXI4-Lite reset, cleared by CLEAR and the core reset")
+
+
 def test_malformed_lines():
     writes = [(0, 0x0C, 16), (0, 0x08, 4 | (1 << 16)), (0, 0x00, 3)]
     good_line = [0x0d0c] * 255 + [0x10000 | 0x0d0c]

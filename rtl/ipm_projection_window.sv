@@ -309,13 +309,14 @@ module ipm_projection_window (
   logic        previous_clk;
   logic [9:0]  previous_low;
   logic [9:0]  window_low;
-  logic [9:0]  window_limit;
+  logic [10:0] window_limit;
   logic [9:0]  window_high;
   logic [15:0] window_keep;
 
   assign window_low = (!rows_first && rows_low < previous_low) ? previous_low : rows_low;
-  assign window_limit = window_low + 10'd30;
-  assign window_high = (rows_high > window_limit) ? window_limit : rows_high;
+  // The limit has one bit more than a row number, so that it never wraps past row 1023.
+  assign window_limit = {1'b0, window_low} + 11'd30;
+  assign window_high = ({1'b0, rows_high} > window_limit) ? window_limit[9:0] : rows_high;
   assign window_keep = bank_first_row[rows_bank] + {6'b0, window_low};
 
   ipm_clock_gate u_previous_gate (

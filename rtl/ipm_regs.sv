@@ -109,6 +109,7 @@ module ipm_regs (
   logic [7:0]   shadow_border;
   logic [287:0] shadow_h;
   logic [SET_BITS-1:0] shadow_set;
+  logic [SET_BITS-1:0] frame_data;
 
   // core domain
   logic         axil_phase_seen;
@@ -127,6 +128,10 @@ module ipm_regs (
   logic [2:0]   sticky;
   logic         sticky_load;
   logic         sticky_clk;
+  logic         withdraw_event;
+  logic         withdrawn_load;
+  logic         withdrawn_clk;
+  logic         withdrawn;
   logic [15:0]  frame_count;
   logic         count_load;
   logic         count_clk;
@@ -206,7 +211,8 @@ module ipm_regs (
 
   // write response
   assign write_go = aw_full & w_full & axil_step_n;
-  assign s_axil_bvalid = b_pending & axil_step_n;
+  // Both responses are low from the fall of axil_rst_n, which the clear reset follows at once.
+  assign s_axil_bvalid = b_pending & axil_step_n & axil_clear_n;
   assign s_axil_bresp = 2'b00;
   assign b_take = s_axil_bvalid & s_axil_bready;
 
@@ -352,7 +358,7 @@ module ipm_regs (
     read_value = '0;
     case (ar_addr)
       ADDR_CTRL: read_value[0] = shadow_enable;
-      ADDR_STATUS: read_value = {frame_count, 9'd0, sticky, 2'd0, pending, busy_seen};
+      ADDR_STATUS: read_value = {frame_count, 8'd0, withdrawn, sticky, 2'd0, pending, busy_seen};
       ADDR_GRID: read_value = {4'd0, shadow_height, 4'd0, shadow_width, 2'd0};
       ADDR_SRC_ROWS: read_value[9:0] = shadow_src_rows;
       ADDR_BORDER: read_value[7:0] = shadow_border;
@@ -368,7 +374,7 @@ module ipm_regs (
 
   // read response
   assign read_go = ar_full & axil_step_n;
-  assign s_axil_rvalid = r_pending & axil_step_n;
+  assign s_axil_rvalid = r_pending & axil_step_n & axil_clear_n;
   assign s_axil_rresp = 2'b00;
   assign r_take = s_axil_rvalid & s_axil_rready;
 
@@ -382,6 +388,8 @@ module ipm_regs (
     end
   end
 
+  // The gate opens under the step reset too, and the data loads zeros then, so that it is 0 whichever
+  // of the two synchronizers releases first.
   assign read_load = read_go | ~axil_step_n;
 
   ipm_clock_gate u_read_gate (
@@ -395,7 +403,7 @@ module ipm_regs (
     if (!axil_clear_n) begin
       s_axil_rdata <= '0;
     end else begin
-      s_axil_rdata <= read_value;
+      s_axil_rdata <= read_value & {32{axil_step_n}};
     end
   end
 
@@ -426,10 +434,12 @@ module ipm_regs (
   end
 
   // frame set, copied whole at the first beat of a frame
-  // The gates also open under the step reset, so that the clear acts on a clock edge even where the
-  // clear reset was low from power-up and never fell.
+  // The gates also open under the step reset, so that the set is cleared on a clock edge even where
+  // the clear reset was low from power-up and never fell. They load zeros then, so that the set is 0
+  // whichever of the two synchronizers releases first.
   assign copy = frame_start & pending & axil_step_n;
   assign frame_load = copy | ~core_step_n;
+  assign frame_data = shadow_set & {SET_BITS{core_step_n}};
 
   for (genvar group = 0; group < 10; group++) begin : g_frame
     ipm_clock_gate u_gate (
@@ -447,7 +457,7 @@ module ipm_regs (
       if (!core_clear_n) begin
         value <= '0;
       end else begin
-        value <= shadow_set[32*n +: 32];
+        value <= frame_data[32*n +: 32];
       end
     end
 
@@ -458,7 +468,7 @@ module ipm_regs (
     if (!core_clear_n) begin
       frame_misc <= '0;
     end else begin
-      frame_misc <= shadow_set[SET_BITS-1:288];
+      frame_misc <= frame_data[SET_BITS-1:288];
     end
   end
 
@@ -490,6 +500,22 @@ module ipm_regs (
     end else begin
       sticky <= (sticky & ~{3{clear_strobe}}) | flag_events;
     end
+  end
+
+  // withdrawn commit: a shadow write clears a set mark with no copy on its edge
+  assign withdraw_event = shadow_strobe & pending & ~commit_strobe & ~frame_start;
+  assign withdrawn_load = withdraw_event | clear_strobe | ~core_step_n;
+
+  ipm_clock_gate u_withdrawn_gate (
+    .clk(clk),
+    .enable(withdrawn_load),
+    .scan_en(1'b0),
+    .gclk(withdrawn_clk)
+  );
+
+  // the gate opens only to load, so the flop takes the event alone
+  always_ff @(posedge withdrawn_clk) begin
+    withdrawn <= withdraw_event & core_step_n;
   end
 
   // frame count

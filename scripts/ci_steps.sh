@@ -33,10 +33,6 @@ step lock signoff lock
 step vectors make --no-print-directory vectors-check
 step model python3 model/test_model.py
 step bench signoff run signoff/ipm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
-step eco-source make --no-print-directory eco-source
-step eco-model bash -c 'cd build/eco/src && python3 model/test_model.py'
-step eco-vectors bash -c 'python3 build/eco/src/model/gen_vectors.py build/eco/vectors && diff -r tests/cases build/eco/vectors'
-step eco-bench signoff run signoff/ipm_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-bench
 step x-check make --no-print-directory x-check
 step formal-rules make --no-print-directory formal-rules
 step grid-cycles make --no-print-directory grid-cycles

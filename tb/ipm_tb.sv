@@ -27,7 +27,8 @@ module ipm_tb;
   localparam logic [31:0] STATUS_LINE_ERROR = 32'h10;
   localparam logic [31:0] STATUS_FRAME_ERROR = 32'h20;
   localparam logic [31:0] STATUS_WINDOW = 32'h40;
-  localparam logic [31:0] STATUS_FLAGS = 32'h70;
+  localparam logic [31:0] STATUS_WITHDRAWN = 32'h80;
+  localparam logic [31:0] STATUS_FLAGS = 32'hf0;
   localparam logic [31:0] STATUS_COUNT = 32'hffff0000;
 
   // Write channel orders
@@ -460,6 +461,9 @@ module ipm_tb;
           if (s_axis_pix_tuser) begin
             if (frames_started < FRAME_DEPTH)
               frame_start_cycle[frames_started] = cycle;
+
+            // The copy edge follows this edge and spends the pending set
+            pending_expected = 1'b0;
             note($sformatf("input frame %0d starts (beat %0d of %s)", frames_started, source_index, case_name));
             frames_started++;
           end
@@ -910,6 +914,7 @@ module ipm_tb;
   // Register file as the bench expects it
   logic [31:0] shadow [64];
   bit pending_expected = 1'b0;
+  bit withdrawn_expected = 1'b0;
 
   function automatic logic [31:0] register_mask(input logic [7:0] address);
     if (address[1:0] != 2'b00)
@@ -951,7 +956,17 @@ module ipm_tb;
     if ((field_bytes(address) & strobe) == 0)
       return;
     shadow[address[7:2]] = ((shadow[address[7:2]] & ~strobe_mask(strobe)) | (data & strobe_mask(strobe))) & mask;
+
+    // A shadow write without COMMIT withdraws a pending set, and a CLEAR in the same write keeps that
+    if (address == ADDR_CTRL && data[2])
+      withdrawn_expected = 1'b0;
+    if (pending_expected && !(address == ADDR_CTRL && data[1]))
+      withdrawn_expected = 1'b1;
     pending_expected = address == ADDR_CTRL && data[1];
+  endfunction
+
+  function automatic logic [31:0] withdrawn_bit();
+    return withdrawn_expected ? STATUS_WITHDRAWN : 32'h0;
   endfunction
 
   function automatic void shadow_clear();
@@ -1001,11 +1016,21 @@ module ipm_tb;
     read_register(ADDR_STATUS, data);
   endtask
 
+  // Read the pending mark, and WITHDRAWN beside it
   task automatic expect_pending(input bit wanted, input string what);
     logic [31:0] data;
     read_status(data);
     if (data[1] != wanted)
       fail($sformatf("%s: STATUS.COMMIT_PENDING is %0d, expected %0d (STATUS %08h)", what, data[1], wanted, data));
+    if (data[7] != withdrawn_expected)
+      fail($sformatf("%s: STATUS.WITHDRAWN is %0d, expected %0d (STATUS %08h)", what, data[7], withdrawn_expected,
+                     data));
+  endtask
+
+  // Withdraw the pending set with an unchanged H0, then commit it again
+  task automatic withdraw_and_commit();
+    write_register(ADDR_H0, shadow[ADDR_H0[7:2]]);
+    write_register(ADDR_CTRL, shadow[0] | CTRL_COMMIT);
   endtask
 
   // Shadow set that the case's writes leave up to and including frame k
@@ -1059,6 +1084,7 @@ module ipm_tb;
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
     shadow_clear();
+    withdrawn_expected = 1'b0;
     repeat (8)
       @(negedge clk);
   endtask
@@ -1101,6 +1127,7 @@ module ipm_tb;
   task automatic check_case_status(input int frames_done);
     logic [31:0] data;
     logic [31:0] wanted;
+    logic [31:0] mask;
     int polls;
     repeat (64)
       @(negedge clk);
@@ -1118,8 +1145,12 @@ module ipm_tb;
     if (frames_done >= 0)
       wanted = {16'(frames_done), case_status[15:0]};
     wanted[31:16] = wanted[31:16] + 16'(status_count_base);
-    if ((data & case_status_mask) != (wanted & case_status_mask))
-      fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", case_name, data, wanted, case_status_mask));
+
+    // The vectors leave WITHDRAWN out, so take it from the writes that the bench has made
+    wanted = (wanted & ~STATUS_WITHDRAWN) | withdrawn_bit();
+    mask = case_status_mask | STATUS_WITHDRAWN;
+    if ((data & mask) != (wanted & mask))
+      fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", case_name, data, wanted, mask));
     note($sformatf("STATUS %08h matches %s", data, case_name));
   endtask
 
@@ -1286,14 +1317,16 @@ module ipm_tb;
   endtask
 
   // Withdraw the pending mark with each shadow register in turn, then commit again
+  // COMMIT with CLEAR keeps the mark and clears WITHDRAWN, so every register must set the flag anew.
   task automatic withdraw_each();
     logic [31:0] data;
+    longint unsigned withdraw_edge;
     expect_pending(1'b1, "after COMMIT");
     for (int n = 0; n < SHADOW_REGISTERS; n++) begin
       write_register(shadow_address(n), shadow[shadow_address(n) >> 2]);
       expect_pending(1'b0, $sformatf("after writing register %02h with a commit pending", shadow_address(n)));
-      write_register(ADDR_CTRL, shadow[0] | CTRL_COMMIT);
-      expect_pending(1'b1, "after COMMIT again");
+      write_register(ADDR_CTRL, shadow[0] | CTRL_COMMIT | CTRL_CLEAR);
+      expect_pending(1'b1, "after COMMIT with CLEAR");
     end
 
     // Writes that reach no field leave the mark
@@ -1315,11 +1348,20 @@ module ipm_tb;
     expect_pending(1'b1, "after a GRID write with WSTRB 0");
     check_shadow("after writes that reach no field");
 
-    // CLEAR writes ENABLE too, so it withdraws unless it commits
+    // CLEAR writes ENABLE too, so it withdraws unless it commits, and keeps its own withdrawal
     write_register(ADDR_CTRL, shadow[0] | CTRL_CLEAR | CTRL_COMMIT);
     expect_pending(1'b1, "after COMMIT with CLEAR");
     write_register(ADDR_CTRL, shadow[0] | CTRL_CLEAR);
     expect_pending(1'b0, "after CLEAR without COMMIT");
+    write_register(ADDR_CTRL, shadow[0] | CTRL_COMMIT);
+    expect_pending(1'b1, "after COMMIT");
+
+    // A withdrawal by the write just before a CLEAR is cleared
+    write_register(ADDR_H0, shadow[ADDR_H0[7:2]]);
+    withdraw_edge = write_edge;
+    clear_flags();
+    note($sformatf("CLEAR landed %0d clk edges after a withdrawal", write_edge - withdraw_edge));
+    expect_pending(1'b0, "after a withdrawal and CLEAR in the next write");
     write_register(ADDR_CTRL, shadow[0] | CTRL_COMMIT);
     expect_pending(1'b1, "after the last COMMIT");
   endtask
@@ -1492,7 +1534,7 @@ module ipm_tb;
     // CLEAR drops the flags and keeps the count
     read_status(data);
     clear_flags();
-    expect_register(ADDR_STATUS, data & ~STATUS_FLAGS & ~STATUS_BUSY, "STATUS after CLEAR");
+    expect_register(ADDR_STATUS, (data & ~STATUS_FLAGS & ~STATUS_BUSY) | withdrawn_bit(), "STATUS after CLEAR");
   endtask
   // Frames of the loaded case as stream ranges
   function automatic void add_input_frame(input int f);
@@ -1565,6 +1607,8 @@ module ipm_tb;
     if (kind != RESET_CORE)
       shadow_clear();
     if (kind != RESET_AXIL) begin
+      pending_expected = 1'b0;
+      withdrawn_expected = 1'b0;
       count_expected = 0;
       inject_beat = {2'b00, 16'h5aa5};
       inject_pending = 1'b1;
@@ -1591,8 +1635,11 @@ module ipm_tb;
     int delay;
 
     // Frame 0 of the case, with a commit pending for the next frame when the reset hits
+    // WITHDRAWN is set before each reset, which must clear it.
     case_image(0, image);
     write_image(image, 1'b1);
+    withdraw_and_commit();
+    expect_pending(1'b1, "with WITHDRAWN set for the reset");
     source_clear();
     add_input_frame(0);
     sink_clear();
@@ -1626,7 +1673,7 @@ module ipm_tb;
     if (random_time)
       cycles += random_range(0, 5);
     pulse_reset(kind, cycles, data);
-    if (data[1] || data[31:16] != 0 || data[6] || data[4])
+    if (data[1] || data[31:16] != 0 || data[7] || data[6] || data[4])
       fail($sformatf("STATUS %08h after the %s, expected no pending mark, no count and no flags", data,
                      reset_text(kind)));
 
@@ -1675,7 +1722,11 @@ module ipm_tb;
     pending_expected = 1'b0;
 
     // The next frame's set is pending or already taken when the reset hits
+    // With the set taken, WITHDRAWN is set and must survive the reset. With the set pending, the reset clears the
+    // mark and must not set WITHDRAWN.
     write_image(next_image, 1'b1);
+    if (next_waiting)
+      withdraw_and_commit();
     expect_pending(1'b1, "before the AXI4-Lite reset");
     if (next_waiting) begin
       frames_programmed = 2;
@@ -1696,6 +1747,8 @@ module ipm_tb;
     pulse_reset(RESET_AXIL, random_time ? 8 + random_range(0, 5) : 8, data);
     if (data[1])
       fail($sformatf("STATUS %08h after the AXI4-Lite reset still shows the pending mark", data));
+    if (data[7] != withdrawn_expected)
+      fail($sformatf("STATUS %08h after the AXI4-Lite reset, expected WITHDRAWN %0d", data, withdrawn_expected));
     check_shadow("after the AXI4-Lite reset");
 
     // Program the next frame again if it had not started
@@ -1710,8 +1763,11 @@ module ipm_tb;
     repeat (64)
       @(negedge clk);
     read_status(data);
-    if (data[31:16] != 16'(count_expected) || (data & STATUS_FLAGS) != 0)
-      fail($sformatf("STATUS %08h after the AXI4-Lite reset, expected count %0d and no flags", data, count_expected));
+    if (data[31:16] != 16'(count_expected) || (data & STATUS_FLAGS) != withdrawn_bit())
+      fail($sformatf("STATUS %08h after the AXI4-Lite reset, expected count %0d and flags %02h", data, count_expected,
+                     withdrawn_bit()));
+    clear_flags();
+    expect_pending(1'b0, "after CLEAR");
   endtask
 
   task automatic test_resets();
@@ -1752,8 +1808,9 @@ module ipm_tb;
   localparam int MEET_SHADOW = 2;
   localparam int MEET_NO_FIELD_SET = 3;
   localparam int MEET_NO_FIELD_CLEAR = 4;
-  localparam int MEET_AXIL_RESET = 5;
-  localparam int MEET_KINDS = 6;
+  localparam int MEET_CLEAR = 5;
+  localparam int MEET_AXIL_RESET = 6;
+  localparam int MEET_KINDS = 7;
 
   // Frame set that a meeting leaves the new frame
   localparam int TAKES_A = 0;
@@ -1778,6 +1835,8 @@ module ipm_tb;
         return "write of no shadow field with the mark set";
       MEET_NO_FIELD_CLEAR:
         return "write of no shadow field with the mark clear";
+      MEET_CLEAR:
+        return "CLEAR without COMMIT with the mark and WITHDRAWN set";
       default:
         return "AXI4-Lite reset with the mark set";
     endcase
@@ -1794,16 +1853,20 @@ module ipm_tb;
 
   // Outcome from the table of meetings and the reset table
   // Set A is enabled and set B is not. A COMMIT write also writes ENABLE = 0, so a frame that takes the shadow set
-  // including that write gives no output.
-  task automatic meet_outcome(input int kind, input int offset, output int takes, output bit mark_after);
+  // including that write gives no output. WITHDRAWN reads 0 before every kind but MEET_CLEAR, whose own CLEAR drops
+  // it unless the write withdraws.
+  task automatic meet_outcome(input int kind, input int offset, output int takes, output bit mark_after,
+                              output bit withdrawn_after);
+    withdrawn_after = 1'b0;
     case (kind)
       MEET_COMMIT_CLEAR, MEET_COMMIT_SET: begin
         takes = offset <= 0 ? TAKES_A : TAKES_B;
         mark_after = offset <= 0;
       end
-      MEET_SHADOW: begin
+      MEET_SHADOW, MEET_CLEAR: begin
         takes = offset <= 0 ? TAKES_B : TAKES_A;
         mark_after = 1'b0;
+        withdrawn_after = offset > 0;
       end
       MEET_NO_FIELD_SET: begin
         takes = TAKES_B;
@@ -1843,8 +1906,9 @@ module ipm_tb;
     repeat (600)
       @(negedge clk);
     read_status(data);
-    if (data[31:16] != 16'(count_expected) || (data & STATUS_FLAGS) != 0)
-      fail($sformatf("%s: STATUS %08h, expected count %0d and no flags", what, data, count_expected));
+    if (data[31:16] != 16'(count_expected) || (data & STATUS_FLAGS) != withdrawn_bit())
+      fail($sformatf("%s: STATUS %08h, expected count %0d and flags %02h", what, data, count_expected,
+                     withdrawn_bit()));
   endtask
 
   // Run the test frame once with set A, so that the frame set is A
@@ -1866,6 +1930,10 @@ module ipm_tb;
       MEET_NO_FIELD_SET, MEET_NO_FIELD_CLEAR: begin
         axil_write(ADDR_CTRL, 32'hffff_ffff, 4'b1110, ORDER_TOGETHER, done);
         shadow_apply(ADDR_CTRL, 32'hffff_ffff, 4'b1110);
+      end
+      MEET_CLEAR: begin
+        axil_write(ADDR_CTRL, CTRL_CLEAR, 4'hf, ORDER_TOGETHER, done);
+        shadow_apply(ADDR_CTRL, CTRL_CLEAR, 4'hf);
       end
       default: begin
         axil_write(ADDR_CTRL, CTRL_COMMIT, 4'hf, ORDER_TOGETHER, done);
@@ -1902,27 +1970,27 @@ module ipm_tb;
     bit done;
     bit took_a;
     bit mark_after;
+    bit withdrawn_after;
     int takes;
     int started;
 
     if (!frame_set_a)
       prime_frame();
 
-    // Set up the mark and shadow set
+    // Set up the mark and shadow set, and clear WITHDRAWN or set it for MEET_CLEAR
     case (kind)
-      MEET_COMMIT_CLEAR, MEET_NO_FIELD_CLEAR: begin
+      MEET_COMMIT_CLEAR, MEET_NO_FIELD_CLEAR:
         write_image(image_b, 1'b0);
-        expect_pending(1'b0, {"before a ", meet_text(kind)});
-      end
-      MEET_COMMIT_SET: begin
+      MEET_COMMIT_SET:
         write_image(image_a, 1'b1);
-        expect_pending(1'b1, {"before a ", meet_text(kind)});
-      end
-      default: begin
+      default:
         write_image(image_b, 1'b1);
-        expect_pending(1'b1, {"before a ", meet_text(kind)});
-      end
     endcase
+    if (kind == MEET_CLEAR)
+      withdraw_and_commit();
+    else
+      write_register(ADDR_CTRL, shadow[0] | CTRL_CLEAR | (pending_expected ? CTRL_COMMIT : 32'h0));
+    expect_pending(kind != MEET_COMMIT_CLEAR && kind != MEET_NO_FIELD_CLEAR, {"before a ", meet_text(kind)});
 
     // Hold the next frame's first beat and plan from an axil_clk phase
     // A write offered two axil_clk cycles on lands three clk edges after its handshake edge. A reset pin that falls
@@ -1955,11 +2023,13 @@ module ipm_tb;
     beat_lag += reached - wanted;
     what = $sformatf("%s, copy edge at %0d", meet_text(kind), reached);
 
-    meet_outcome(kind, reached, takes, mark_after);
+    // Only the edge order tells whether the write withdrew, so the outcome replaces what the bench followed
+    meet_outcome(kind, reached, takes, mark_after, withdrawn_after);
+    pending_expected = mark_after;
+    withdrawn_expected = withdrawn_after;
     repeat (4)
       @(negedge clk);
     expect_pending(mark_after, what);
-    pending_expected = 1'b0;
 
     // The frame gives the set-A output, or nothing
     case (takes)
