@@ -509,7 +509,7 @@ module ipm_regs (
   ipm_clock_gate u_withdrawn_gate (
     .clk(clk),
     .enable(withdrawn_load),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .gclk(withdrawn_clk)
   );
 
