@@ -13,6 +13,7 @@ all: place
 -include model/murphi/murphi.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include tb/reset_order.mk
 -include scripts/own.mk
 -include flow/backend.mk
 -include flow/ir.mk

@@ -55,7 +55,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/tall_rows"
     ],
     "plusargs": [
       "+test=workload",

@@ -33,6 +33,7 @@ step lock signoff lock
 step vectors make --no-print-directory vectors-check
 step model python3 model/test_model.py
 step bench signoff run signoff/ipm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+step reset-order make --no-print-directory reset-order
 step x-check make --no-print-directory x-check
 step formal-rules make --no-print-directory formal-rules
 step grid-cycles make --no-print-directory grid-cycles

@@ -234,13 +234,41 @@ module ipm_tb;
     $fclose(handle);
   endtask
 
+  // Pixel of noise_image in model/gen_vectors.py
+  function automatic logic [7:0] noise_pixel(input int seed, input int row, input int column);
+    logic [31:0] value;
+    value = (32'(seed) * 32'h9e37_79b1) ^ (32'(row) * 32'h85eb_ca77) ^ (32'(column) * 32'hc2b2_ae3d);
+    value ^= value >> 16;
+    value *= 32'h7feb_352d;
+    value ^= value >> 15;
+    value *= 32'h846c_a68b;
+    value ^= value >> 16;
+    return value[7:0];
+  endfunction
+
+  // One frame of noise lines, seeded with its row count as model/gen_tall_rows.py seeds it
+  function automatic void noise_frame(input int rows);
+    int index;
+    input_beats[0] = 64'(rows * 256);
+    for (int row = 0; row < rows; row++)
+      for (int beat = 0; beat < 256; beat++) begin
+        index = 1 + row * 256 + beat;
+        input_beats[index] = {46'h0, row == 0 && beat == 0, beat == 255, noise_pixel(rows, row, 2 * beat + 1),
+                              noise_pixel(rows, row, 2 * beat)};
+      end
+  endfunction
+
   task automatic load_case(input string name);
-    string folder;
-    folder = {"tests/cases/", name, "/"};
+    load_vectors({"tests/cases/", name, "/"}, name, 0);
+  endtask
+
+  // A folder without input.hex holds a case of one noise frame of noise_rows lines, which is built here
+  task automatic load_vectors(input string folder, input string name, input int noise_rows);
     case_name = name;
 
     // Read the four files
-    require_file({folder, "input.hex"});
+    if (noise_rows == 0)
+      require_file({folder, "input.hex"});
     require_file({folder, "expect.hex"});
     require_file({folder, "regs.hex"});
     require_file({folder, "status.hex"});
@@ -252,7 +280,10 @@ module ipm_tb;
       reg_writes[i] = EMPTY_ENTRY;
     for (int i = 0; i < 4; i++)
       status_words[i] = EMPTY_ENTRY;
-    $readmemh({folder, "input.hex"}, input_beats);
+    if (noise_rows == 0)
+      $readmemh({folder, "input.hex"}, input_beats);
+    else
+      noise_frame(noise_rows);
     $readmemh({folder, "expect.hex"}, expect_beats);
     $readmemh({folder, "regs.hex"}, reg_writes);
     $readmemh({folder, "status.hex"}, status_words);
@@ -697,6 +728,20 @@ module ipm_tb;
                        s_axil_awready, s_axil_wready, s_axil_arready));
       if (axil_step_reset() && (s_axil_bvalid || s_axil_rvalid))
         fail("an AXI4-Lite response is valid during the AXI4-Lite step reset");
+      if (!axil_rst_n && (s_axil_bvalid || s_axil_rvalid))
+        fail($sformatf("an AXI4-Lite response is valid while axil_rst_n is low (bvalid %0d rvalid %0d)", s_axil_bvalid,
+                       s_axil_rvalid));
+    end
+  end
+
+  // Judge the responses just after axil_rst_n falls too, because it may fall between two sample points
+  initial begin : axil_fall_monitor
+    forever begin
+      @(negedge axil_rst_n);
+      #(period_ns / 64.0);
+      if (reset_seen && !axil_rst_n && (s_axil_bvalid || s_axil_rvalid))
+        fail($sformatf("an AXI4-Lite response is valid just after axil_rst_n fell (bvalid %0d rvalid %0d)",
+                       s_axil_bvalid, s_axil_rvalid));
     end
   end
 
@@ -1288,6 +1333,16 @@ module ipm_tb;
     check_case_status(frames == 0 ? -1 : frames);
   endtask
 
+  // One tall frame whose grid reads the last source rows, with the expected beats from model/gen_tall_rows.py
+  task automatic run_tall_case(input string name);
+    int rows;
+    rows = name.substr(5, name.len() - 1).atoi();
+    load_vectors({"tb/tall_rows/", name, "/"}, name, rows);
+    note($sformatf("running %s, one frame of %0d lines", name, rows));
+    run_loaded(0);
+    check_case_status(-1);
+  endtask
+
   // Shadow register addresses in the order they are written
   function automatic logic [7:0] shadow_address(input int n);
     case (n)
@@ -1770,6 +1825,54 @@ module ipm_tb;
     expect_pending(1'b0, "after CLEAR");
   endtask
 
+  // AXI4-Lite reset with a write and a read response held by bready and rready low
+  // The pin falls 0.69 of a cycle (6 ns) after a clk edge, so the reset monitor sees it low before the step reset
+  // asserts. The phase selects whether that edge is an axil_clk edge (0) or falls between two (1).
+  task automatic reset_responses_waiting(input int phase);
+    logic [31:0] read_data;
+    logic [31:0] data;
+    bit write_done;
+    bit read_done;
+    bit waiting;
+    expect_pending(1'b0, "before the AXI4-Lite reset with responses waiting");
+    bready_delay = 1 << 20;
+    rready_delay = 1 << 20;
+    fork
+      axil_write(ADDR_BORDER, 32'h0000_005a, 4'hf, ORDER_TOGETHER, write_done);
+      axil_read(ADDR_BORDER, read_data, read_done);
+      begin
+
+        // Wait until both responses are valid, then place the fall
+        waiting = 1'b0;
+        for (int i = 0; i < 32 && !waiting; i++) begin
+          @(negedge clk);
+          #(quarter_ns);
+          waiting = s_axil_bvalid && s_axil_rvalid;
+        end
+        if (!waiting)
+          fail("the write and read responses never waited together");
+        @(posedge clk);
+        while (axil_clk != (phase == 0))
+          @(posedge clk);
+        #(period_ns * 0.69);
+        if (!s_axil_bvalid || !s_axil_rvalid)
+          fail("a response stopped waiting before the AXI4-Lite reset");
+        note($sformatf("AXI4-Lite reset with bvalid and rvalid waiting, %0.2f ns after a clk edge", period_ns * 0.69));
+
+        // The waiting tasks end at the reset without reading the delays again, so the read after it can use 0
+        bready_delay = 0;
+        rready_delay = 0;
+        pulse_reset(RESET_AXIL, 8, data);
+      end
+    join
+    if (write_done || read_done)
+      fail("a response whose ready was held low was taken");
+    if (data[1] || (data & STATUS_FLAGS) != withdrawn_bit())
+      fail($sformatf("STATUS %08h after the AXI4-Lite reset with responses waiting, expected flags %02h and no mark",
+                     data, withdrawn_bit()));
+    check_shadow("after the AXI4-Lite reset with responses waiting");
+  endtask
+
   task automatic test_resets();
     int kind;
     watchdog_cycles = 2000000;
@@ -1800,6 +1903,10 @@ module ipm_tb;
       else
         reset_core_scenario(kind, 0, 1'b1, -100);
     end
+
+    // A write and a read response waiting, with the pin falling in each axil_clk phase
+    for (int phase = 0; phase < 2; phase++)
+      reset_responses_waiting(phase);
     note($sformatf("%0d resets checked", resets_done));
   endtask
   // Requests that meet the frame-start copy
@@ -2374,9 +2481,9 @@ module ipm_tb;
   endtask
 
   task automatic test_directed();
-    string names [8];
+    string names [10];
     names = '{"r3_first_rows", "r6_cross_level", "r7_sign_change", "roll", "src_rows_116", "third_frame",
-              "level0_wait", "random_matrices"};
+              "level0_wait", "random_matrices", "rows_996", "rows_1001"};
     watchdog_cycles = 4000000;
     foreach (names[i]) begin
       if (only_case != "" && only_case != names[i])
@@ -2385,6 +2492,8 @@ module ipm_tb;
       sink_clear();
       if (names[i] == "random_matrices")
         run_polled_case(names[i]);
+      else if (names[i].substr(0, 4) == "rows_")
+        run_tall_case(names[i]);
       else if (names[i] == "level0_wait")
         fork
           run_case(names[i], 0);
