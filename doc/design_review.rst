@@ -7,7 +7,9 @@ against its budgets. A second reading added cases 11 to 15, the work
 on release 1.1 added cases 16 and 17, the reading of release 1.1 and of
 the plan for release 1.2 added cases 18 to 26, and the reading of release
 1.2 and of the plan for release 1.3 added cases 27 to 35, the plan for
-release 1.4 added cases 36 to 41, and its release build case 42. Each row gives the
+release 1.4 added cases 36 to 41, and its release build case 42. Cases 43
+to 46 come from the reading of release 1.4's function and its plan, and
+their fixes are in the RTL of release 1.5. Each row gives the
 failing case, its severity, the fix now in :doc:`plan`, and the test or run
 that covers it. Bench runs are named by their plusargs and test vectors by
 their folder under ``tests/cases``.
@@ -35,7 +37,8 @@ their folder under ``tests/cases``.
        degrees a fixed source region needed 144 rows and 36,864 cycles.
      - high
      - Frames stream back to back through one ring, row turnaround is two
-       cycles, and the source region is cropped to at most 120 rows.
+       cycles from 16 cells a row, and the source region is cropped to at
+       most 120 rows.
      - ``test=workload`` prints ``FIGURE frame_cycles`` over -3, 0 and +3
        degrees
    * - 3
@@ -373,3 +376,41 @@ their folder under ``tests/cases``.
        each tapped net's slew before and after.
      - open; sign-off's ``electrical`` check on ``rel-1.4`` (passing, 20 ps
        left) and the slew table in ``runs/release-1.4.rst``
+   * - 43
+     - A source of 996 to 1023 rows whose grid reads rows from about 994 on:
+       the window limit ``lo + 30`` wraps in 10 bits, so ``hi`` is cut to
+       the wrapped value, the row issues at once and each of its cells takes
+       the border value and raises ``WINDOW``.
+     - high
+     - The limit is formed one bit wider.
+     - the bench's directed cases with ``SRC_ROWS`` 996 and 1001, seen
+       failing on release 1.4's RTL
+   * - 44
+     - An asynchronous rise of ``rst_n`` releases the clear synchronizer one
+       edge before the step synchronizer. The frame set, whose gates open
+       under the step reset, then loads the shadow set, and the next frame
+       runs with a set that was never committed. ``s_axil_rdata`` does the
+       same after ``axil_rst_n``.
+     - high
+     - Both load zeros while the step reset is asserted, so they are 0
+       whichever synchronizer releases first.
+     - ``make release-order``, which holds each first-stage flop for one
+       edge in both domains and both orders, seen failing on release 1.4's
+       RTL
+   * - 45
+     - ``s_axil_rvalid`` and ``s_axil_bvalid`` stay high after
+       ``axil_rst_n`` falls until the step reset asserts, two ``axil_clk``
+       edges later, against AXI4's rule for a slave in reset.
+     - medium
+     - Both are gated with the clear reset as well.
+     - the bench's AXI4-Lite reset with both responses waiting, seen failing
+       on release 1.4's RTL
+   * - 46
+     - A 96x160 grid with every cell in the shared banks meets each of the
+       builder's derived-level accesses to those banks, 41 a source row,
+       not the 154 conflicts that the budget allowed. Its bound is 35,040
+       cycles a frame, above 33,000.
+     - medium
+     - None in the RTL. The Throughput section gives the bound, and the
+       33,000-cycle figure holds for the testbench frames.
+     - ``test=workload`` (``FIGURE frame_cycles``)

@@ -102,18 +102,24 @@ after ``COMMIT`` until ``STATUS.COMMIT_PENDING`` has cleared, because such a
 write withdraws the commit. The matrix must be scaled so that X, Y and W stay
 within 32 bits over the grid, and must map grid rows in far-to-near order.
 
-From release 1.4, ``STATUS.WITHDRAWN`` (bit 7) records such a withdrawal: it
-sets when a shadow write without ``COMMIT`` clears a set pending mark with no
-copy edge on the same ``clk`` edge, and it stays set until ``CTRL.CLEAR`` or a
-core reset. A driver that writes a new matrix every frame need not read
-``COMMIT_PENDING`` before each write. Read ``STATUS`` once a frame instead,
-for example in the frame-done handler: with ``WITHDRAWN`` set, the last frame
-ran with the previous set, so discard its lane results or mark them stale,
-write ``CTRL`` with ``CLEAR`` to rearm the flag, and write the set again with
-``COMMIT``. A ``CTRL`` write with ``CLEAR`` but without ``COMMIT`` while the
-mark is set is itself a withdrawal, so the flag reads 1 after it; clear with
-``COMMIT`` clear only once ``COMMIT_PENDING`` reads 0, or set both bits in one
-write. Releases 1.0 to 1.3 read bit 7 as 0.
+``STATUS.WITHDRAWN`` (bit 7) records such a withdrawal. It sets when a shadow
+write without ``COMMIT`` clears a set pending mark with no copy edge on the
+same ``clk`` edge, and it stays set until ``CTRL.CLEAR`` or a core reset. The
+flag tells you that a commit was withdrawn since the last ``CLEAR``, not that
+a frame ran with an older set. No frame takes a withdrawn or half-written set,
+and a frame keeps the set of the frame before it only when its copy edge falls
+between a withdrawal and the next ``COMMIT`` (see :doc:`interface`, Frame
+parameters). A driver that writes a set with ``COMMIT`` in every frame-done
+handler without reading ``COMMIT_PENDING`` withdraws every set that no frame
+has taken yet, so the flag can read 1 while every frame ran with the newest
+set committed before its copy edge. Of the frames around such a withdrawal,
+only a frame whose copy edge falls between the handler's first shadow write
+and its ``COMMIT`` runs with the set of the frame before it. Treat that
+frame's lane results as made with the older set, and keep the others. A
+``CTRL`` write with ``CLEAR`` but without ``COMMIT`` while the mark is set is
+itself a withdrawal, so the flag reads 1 after it. Clear with ``COMMIT`` clear
+only once ``COMMIT_PENDING`` reads 0, or set both bits in one write. Releases
+1.0 to 1.3 read bit 7 as 0.
 
 Floorplan and pins
 ------------------

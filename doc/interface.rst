@@ -277,14 +277,13 @@ addresses. An address whose two low bits are not 0 is unmapped.
      - Sticky. A cell needed a source row outside its output row's window
        and was given the border value (see The band ring in :doc:`plan`)
    * - ``WITHDRAWN``
-     - Sticky. A shadow write withdrew a pending commit, so a frame ran on
-       without the committed set (see Frame parameters). Added in release
+     - Sticky. A shadow write withdrew a pending commit, so no frame takes
+       the withdrawn set (see Frame parameters). Added in release
        1.4. Before that, bit 7 reads 0
    * - ``FRAME_COUNT``
      - Output frames whose last beat has been accepted, modulo 2^16. A frame
-       is counted on the second ``clk`` edge after the edge that accepts its
-       last beat, because the event passes one register on its way to the
-       count
+       is counted on the ``clk`` edge after the edge that accepts its last
+       beat, because the event passes one register on its way to the count
 
 ``CTRL.CLEAR`` clears the four sticky flags. It does not change
 ``FRAME_COUNT``. Only a core reset clears the count.
@@ -459,12 +458,17 @@ Other meetings:
 Resets
 ------
 
-Each reset pin feeds two synchronizers in its own domain. The *clear* reset
-is asserted as soon as the pin falls. The *step* reset is asserted on the
-second edge of the domain's clock after the pin falls. Both are released on
-the second edge after the pin rises. The registers that one domain reads from
-the other, with the logic that feeds them, use the step reset, so they only
-change on clock edges. The minimum low times are given in :doc:`plan`.
+Each reset pin feeds two synchronizers in its own domain, each of two flops.
+The *clear* reset is asserted as soon as the pin falls. The *step* reset is
+asserted on the second edge of the domain's clock after the pin falls, or on
+the third when an asynchronous fall misses the setup time of its first flop.
+When the pin's rise meets the timing of both first flops, both resets are
+released on the second edge after the rise. An asynchronous rise can release
+them one edge apart, in either order. The registers that one domain reads
+from the other, with the logic that feeds them, use the step reset, so they
+only change on clock edges. A register on a step reset takes its reset value
+on the edge after the one that asserts the step reset. The minimum low times
+are given in :doc:`plan`.
 
 .. list-table::
    :header-rows: 1
@@ -477,12 +481,13 @@ change on clock edges. The minimum low times are given in :doc:`plan`.
      - cleared to 0
      - kept
    * - Pending mark
-     - cleared without setting ``WITHDRAWN``, and no copy is made while the
-       AXI4-Lite step reset is asserted
+     - cleared without setting ``WITHDRAWN``. A copy edge on the edge that
+       asserts the AXI4-Lite step reset still copies, and no copy is made
+       after it while the step reset is asserted
      - cleared
    * - Frame set
      - kept, so the running and waiting frames go on unchanged
-     - cleared to 0
+     - cleared to 0, whichever synchronizer releases first
    * - Sticky flags (``WITHDRAWN`` included), ``FRAME_COUNT``, ``BUSY``
      - kept
      - cleared
@@ -490,16 +495,17 @@ change on clock edges. The minimum low times are given in :doc:`plan`.
      - kept
      - discarded, and the first frame after the reset starts at global row 0
    * - ``s_axil_rdata``
-     - 0
+     - 0, whichever synchronizer releases first
      - kept
 
 Handshake signals:
 
-* While the AXI4-Lite step reset is asserted, ``s_axil_awready``,
-  ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
-  ``s_axil_rvalid`` are 0. A write that has not landed when it is asserted,
-  a read that has not been sampled, and any response not yet taken are
-  dropped. You must hold ``awvalid``, ``wvalid`` and ``arvalid`` at 0 from
+* ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 from the fall of
+  ``axil_rst_n`` until the AXI4-Lite step reset is released.
+  ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 while
+  that step reset is asserted. A write that has not landed when it is
+  asserted, a read that has not been sampled, and any response not yet taken
+  are dropped. You must hold ``awvalid``, ``wvalid`` and ``arvalid`` at 0 from
   the fall of ``axil_rst_n``, as AXI4 requires of a master in reset.
 * The AXI4-Lite side sees the core step reset at the first ``axil_clk`` edge
   after the edge on which it is asserted, and sees its release likewise. From

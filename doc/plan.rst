@@ -90,14 +90,18 @@ Each domain has its own active-low reset, ``rst_n`` for the core and
 ``axil_rst_n`` for AXI4-Lite. Each reset feeds two synchronizers in its own
 domain:
 
-* the *clear* reset, asserted asynchronously and released after two edges,
+* the *clear* reset, asserted asynchronously and released through two flops,
   which clears the ordinary logic of the domain;
 * the *step* reset, which passes through two flops without clear and so
   asserts and releases on clock edges only. It resets every flop that the
   other domain reads, and the logic that feeds those flops.
 
 Because the step reset changes only on a clock edge, a crossing flop can never
-be cleared part-way through a cycle in which the other domain samples it.
+be cleared part-way through a cycle in which the other domain samples it. An
+asynchronous rise of the pin can release the two synchronizers one edge apart,
+in either order. A register that the clear reset clears and the step reset
+loads (the frame set and ``s_axil_rdata``) therefore takes zeros while the step
+reset is asserted, so it is 0 whichever synchronizer releases first.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -114,16 +118,17 @@ be cleared part-way through a cycle in which the other domain samples it.
 
 A reset of one domain alone affects only that domain, with the exceptions
 given in :doc:`interface` (registers). No port accepts a transfer while the
-logic behind it is in reset: ``s_axis_pix_tready`` and ``m_axis_bev_tvalid``
-are low while the core is in reset, and ``s_axil_awready``, ``s_axil_wready``
-and ``s_axil_arready`` are low while either domain is in reset.
+logic behind it is in reset. ``s_axis_pix_tready`` and ``m_axis_bev_tvalid``
+are low while the core is in reset. ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are low while the AXI4-Lite step reset is asserted, and from
+the ``axil_clk`` edge that sees the core step reset asserted to the one that
+sees it released. A transfer accepted before then completes with its response
+(see :doc:`interface`, Resets).
 
 There are two modes. In ``func`` both clocks run at the periods above with
 ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clock ports run at
 40 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate is open through
 its scan enable and the reset synchronizers are bypassed by ``test_mode``.
-The one exception is the gate of ``STATUS.WITHDRAWN`` (see Frame start),
-whose scan enable is tied low because its flop is on no scan chain.
 Every clock gate is ``sg13g2_slgcp_1`` inside ``ipm_clock_gate``.
 
 Each unit on ``clk`` (pyramid builder, bank arbiter, projection, gather,
@@ -188,6 +193,7 @@ Malformed input never stalls the block:
 * A line whose ``tlast`` comes before beat 256 is padded with zero pixels to
   512. A line without ``tlast`` on beat 256 ends there, and the beats up to
   and including the next ``tlast`` are dropped. Both set ``STATUS.LINE_ERROR``.
+  A ``tuser`` beat is never dropped with the tail of a line.
 * A beat with ``tuser`` ends the input of the current frame, even while the
   beat itself is held. Rows that the frame has not completed by then are
   *missing*. If any row is missing, ``STATUS.FRAME_ERROR`` is set. A partly
@@ -195,6 +201,8 @@ Malformed input never stalls the block:
 * Beats after a frame's last row and before the next ``tuser`` are dropped
   and set ``STATUS.FRAME_ERROR``. So are beats that arrive before the first
   ``tuser`` after reset.
+
+A frame with ``ENABLE`` 0 sets neither flag.
 
 Frame start
 ~~~~~~~~~~~
@@ -219,7 +227,7 @@ waits.
 A shadow write without ``COMMIT`` clears a set pending mark, so the commit is
 withdrawn, and the frame that was to take it keeps the parameters of the
 frame before it.
-Release 1.4 records this in the sticky ``STATUS.WITHDRAWN``, whose timing
+The sticky ``STATUS.WITHDRAWN`` records this. Its timing
 against the copy edge is given in :doc:`interface` (Requests that meet). In
 ``ipm_regs`` a withdrawal is the single-cycle shadow-write strobe with the
 mark set, without the ``COMMIT`` strobe and without a frame start in the same
@@ -228,9 +236,7 @@ comes only while the AXI4-Lite step reset is released. The flag's flop sits
 behind a clock gate of its own, which opens on a withdrawal, on the ``CLEAR``
 strobe and under the core step reset. The flop then loads the withdrawal
 alone (0 under the reset), so a ``CLEAR`` clears it unless its own write
-withdraws. Release 1.4 adds the flag after tape-out, in the metal layers
-alone from the spare cells of the release 1.3 layout (see Spare cells), which
-is why its gate's scan enable is tied low and its flop joins no scan chain.
+withdraws.
 
 Pyramid and storage
 -------------------
@@ -348,9 +354,18 @@ The first beat of every frame is checked against the ring before its
 ``ENABLE`` is known. A frame with ``ENABLE`` 0 leaves ``F``, ``rx_first_row``,
 ``rx_end_row`` and ``prev_end_row`` unchanged. After taking a waiting frame,
 the projection ignores ``wait_full`` until the builder has cleared it, so a
-grid of height 0 is not taken twice. The end cells of row v + 1 are evaluated while row v
-issues, so a row whose rows are present starts two cycles after the row
-before it.
+grid of height 0 is not taken twice.
+
+The end cells of row v + 1 are evaluated while row v issues, and enter the
+pipeline in the two cycles before the cells of row v. A row whose rows are
+present therefore starts two cycles after the last cell of the row before it,
+but no sooner than 17 cycles after its own left end cell entered the
+pipeline. That is the time that end cells take through the projection
+pipeline and the window steps, and every cycle in which the gather holds the
+projection meanwhile adds to it. A row of 16 cells or more adds only the two
+cycles. A narrower row of N cells takes at least (N + 17) / 2 cycles on
+average, and rows of cells that take one cycle each and meet no conflict take
+exactly that (10.5, 12.5 and 14.5 cycles at 4, 8 and 12 cells).
 
 The widening in step 1 covers the error of the fixed-point division. The
 seed's relative error is below 2^-6.8, so after one Newton step the error of
@@ -598,7 +613,8 @@ Throughput
 
 The projection issues at most one cell a cycle. A cell takes one cycle in the
 gather when its fine level is 0, or when it is outside, and two cycles
-otherwise. Each row adds the two cycles of its end cells. Each bank conflict
+otherwise. Each row adds the two cycles of its end cells, or more when it
+has fewer than 16 cells (see The band ring). Each bank conflict
 adds one cycle. The frame setup adds at most 64 cycles. The fill of each
 frame after the first overlaps the frame before it, so in sustained operation
 a frame takes
@@ -608,10 +624,18 @@ a frame takes
    cycles = sum over cells (1 or 2) + 2 * rows + conflicts + setup
 
 or the input time of its source rows (256 cycles a row), whichever is longer.
-For the 96x160 grid with every cell in the shared banks this is at most
-30,720 + 320 + 154 + 64 = 31,258 cycles, against 33,000. The source region of
-a sustained frame must therefore be at most 120 rows. The testbench geometry
-and its figures are given in Testbench geometry below.
+
+Each builder access conflicts at most once. A cell that reads both quads from
+the shared banks meets only the builder's accesses to those banks. Every
+level 0 row pair writes a level 1 row (32 words), every second pair also
+reads 64 words and writes 16 for level 2, and every fourth pair reads 32 and
+writes 8 for level 3, which is 41 accesses a source row. For the 96x160 grid
+with every cell in the shared banks and 96 source rows, a frame therefore
+takes at most 30,720 + 320 + 3,936 + 64 = 35,040 cycles, which lies above
+33,000. The 33,000-cycle limit applies to the testbench frames, and the
+workload run measures it (see Verification). The source region of a sustained
+frame must be at most 120 rows, whose input takes 30,720 cycles. The
+testbench geometry and its figures are given in Testbench geometry below.
 
 Testbench geometry
 ------------------
@@ -761,7 +785,7 @@ at 256 cycles a row.
      - 25,941
 
 The longest sustained frame is 24,405 cycles at +3 degrees, which leaves
-8,595 cycles (26%) for conflicts and row turnaround against 33,000.
+8,595 cycles (26%) for conflict stalls against 33,000.
 
 The 384x640 grid covers the same road at a quarter of the cell size in each
 direction, so most of its cells sit at level 0. As a single frame it needs the
@@ -1104,14 +1128,6 @@ check. ``make ci`` runs the fast part of it on every landing.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ec2a9e0. After the freeze an RTL change needs a
+The RTL was frozen at commit ec2a9e0. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, and its commit message
 gives that reason.
-
-Release 1.4 changes the function after tape-out with ``STATUS.WITHDRAWN``.
-Its changes to the register unit, the reference model and the testbench are
-one patch, ``eco/withdrawn.patch``, which ``make eco-source`` applies to a
-copy of the sources in ``build/eco/src``. The checkout keeps the sources of
-release 1.3, so that make still rebuilds its database. The change's sign-off
-configuration (``signoff/ipm_eco.toml``) reads the patched copy through
-``eco/design.json``.
