@@ -394,7 +394,7 @@ their folder under ``tests/cases``.
      - high
      - Both load zeros while the step reset is asserted, so they are 0
        whichever synchronizer releases first.
-     - ``make release-order``, which holds each first-stage flop for one
+     - ``make reset-order``, which holds each first-stage flop for one
        edge in both domains and both orders, seen failing on release 1.4's
        RTL
    * - 45

@@ -21,7 +21,7 @@ reason = "the scan chains are stitched by location after global placement"
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously from outside and released through its own two-flop synchronizer"
+reason = "each reset is asserted asynchronously from outside and released through two two-flop synchronizers of its own domain, a clear and a step reset, which may release one edge apart in either order; the registers that both reach are 0 either way"
 
 [power]
 workload = "test=workload"
