@@ -829,8 +829,13 @@ um in x and 11.34 um in y, whole sites and rows, so the L-shaped core is
 
 The floorplan stage solves this for H so that the cells after scan
 replacement (63.5 um2 a flop against 49.0 um2) and the macros fill 52% of A,
-and rounds H to whole row pairs and W to 2.4 um. At ``RECIP_WIDTH`` = 16 this
-gives:
+and rounds H to whole row pairs and W to 2.4 um. The frozen RTL at
+``RECIP_WIDTH`` = 16 gave the outline below, 233 row pairs, and
+``DIE_HALF_ROWS`` holds it, because the chip places the block by its
+released LEF. A later netlist changes the utilization instead, which must
+stay within 0.5 points of 52% (``make utilization``). The RTL with
+``STATUS.WITHDRAWN`` and the reset mends fills 52.30% of the same core with
+696,938 um2 of cells (41,537 cells).
 
 .. list-table::
    :header-rows: 1

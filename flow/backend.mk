@@ -59,9 +59,10 @@ export ROUTE_THREADS = 8
 export ROUTE_ADJUST_METAL2 = 0.5
 export ROUTE_ADJUST_METAL3 = 0.3
 export ROUTE_ADJUST_UPPER = 0.1
-# The ECO on extracted parasitics recovered 0.54 ns on ipm-c2, so detailed routing starts
-# from a global route up to 0.4 ns short.
-export ROUTE_SETUP_FLOOR = -0.4
+# The ECO on extracted parasitics recovered 0.54 ns on ipm-c2, and the global-route estimate
+# read 0.2 ns pessimistic on average over the 50 worst endpoints (make route-loss), so detailed
+# routing starts from a global route up to 0.5 ns short.
+export ROUTE_SETUP_FLOOR = -0.5
 export ROUTE_HOLD_FLOOR = -0.05
 export DETAILED_ROUTE_ITERATIONS = 40
 export ANTENNA_CELL = sg13g2_antennanp

@@ -36,6 +36,7 @@ export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION = 52
 export RECTANGLE_DIE = 0
 export DIE_ASPECT = 1.5
+export DIE_HALF_ROWS = 233
 export NOTCH_WIDTH = 0.4
 export NOTCH_HEIGHT = 0.5
 export MACRO_CHANNEL = 100

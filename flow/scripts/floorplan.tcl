@@ -55,6 +55,14 @@ set b [expr {-(2 * $margin_x + 2 * $margin_y * $aspect)}]
 set c [expr {4 * $margin_x * $margin_y - $core_target}]
 set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set half_rows [expr {round($height / 2 / $row_height)}]
+
+# hold the released outline
+# The chip places the block by its released LEF, so DIE_HALF_ROWS fixes the outline that the
+# target gave for the frozen RTL, and the utilization follows the netlist instead.
+if {$::env(DIE_HALF_ROWS) > 0} {
+  puts [format "Die: the target gives %d row pairs, the outline holds %d" $half_rows $::env(DIE_HALF_ROWS)]
+  set half_rows $::env(DIE_HALF_ROWS)
+}
 set height [expr {2 * $half_rows * $row_height}]
 set width_step 2.4
 set width [expr {$width_step * round($aspect * $height / $width_step)}]
