@@ -140,6 +140,42 @@ puts "ECO: $split nets over their slew or capacitance limit split by a buffer"
 # routing.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -verbose
+
+# delay the capture clock of endpoints that sizing left short
+# Sizing cannot win back a path whose launching register is clocked later than the capturing one:
+# u_projection.u_scale.row_scale[62] on dev-1.5d missed by 9 ps with its launch 0.5 ns later. A
+# buffer ahead of the flop's clock pin moves its capture later, which only a flop with hold
+# slack at its input and setup slack behind its output can take.
+set skew_buffer sg13g2_buf_1
+set skew_room 0.3
+set skewed 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -slack_max 0] {
+  set flop [file dirname [get_full_name [get_property $path_end endpoint]]]
+  set data [get_pins $flop/D]
+  set output [get_pins $flop/Q]
+  set clock [get_pins $flop/CLK]
+  if {![llength $data] || ![llength $output] || ![llength $clock]} continue
+  set before [get_property $data slack_max]
+  if {[get_property $data slack_min] < $skew_room || [get_property $output slack_max] < $skew_room} {
+    puts "ECO: $flop keeps its clock, with [get_property $data slack_min] ns of hold at D and\
+      [get_property $output slack_max] ns of setup behind Q"
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells $flop]] getLocation] x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $skew_buffer -load_pins $clock -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_skew_$skewed -net_name eco_skew_$skewed
+  set after [get_property $data slack_max]
+  puts [format "ECO: %s clocked through eco_skew_%d, setup at D %.3f -> %.3f ns, hold at D %.3f ns, setup behind Q %.3f ns" \
+    $flop $skewed $before $after [get_property $data slack_min] [get_property $output slack_max]]
+  if {$after <= $before || [get_property $data slack_min] < $::env(HOLD_SLACK_MARGIN) ||
+      [get_property $output slack_max] < $::env(SETUP_SLACK_MARGIN)} {
+    puts "Error: the delayed clock of $flop did not gain setup within the margins"
+    exit 1
+  }
+  incr skewed
+}
+puts "ECO: $skewed capture clocks delayed"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 
 # legalize new and resized cells alone
