@@ -176,6 +176,37 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoi
   incr skewed
 }
 puts "ECO: $skewed capture clocks delayed"
+
+# strengthen the clock buffers of slow register clock pins
+# The chip allows 0.15 ns of slew at a register's clock pin at the typical corner, which the
+# flow does not time. On dev-1.5e the tree builder left a leaf sg13g2_buf_4 250 um from its five
+# flops, which saw 0.31 ns at the slow corner and 0.19 ns at the typical one. An sg13g2_buf_8
+# took them to 0.18 ns at the slow corner. The edge at the slow corner is 1.6 times the typical one.
+set clock_slew_limit 0.2
+set strengthened {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] ||
+      [get_property $pin slew_max] <= $clock_slew_limit} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} &&
+        [get_full_name $cell] ni $strengthened} {
+      replace_cell $cell sg13g2_buf_8
+      lappend strengthened [get_full_name $cell]
+    }
+  }
+}
+foreach name $strengthened {
+  puts "ECO: clock buffer $name raised to sg13g2_buf_8"
+}
+set slow_pins 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] &&
+      [get_property $pin slew_max] > $clock_slew_limit} {
+    incr slow_pins
+  }
+}
+puts "ECO: [llength $strengthened] clock buffers strengthened, $slow_pins register clock pins left over $clock_slew_limit ns"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 
 # legalize new and resized cells alone
