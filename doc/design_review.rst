@@ -7,7 +7,9 @@ against its budgets. A second reading added cases 11 to 15, the work
 on release 1.1 added cases 16 and 17, the reading of release 1.1 and of
 the plan for release 1.2 added cases 18 to 26, and the reading of release
 1.2 and of the plan for release 1.3 added cases 27 to 35, the plan for
-release 1.4 added cases 36 to 41, and its release build case 42. Cases 43
+release 1.4 added cases 36 to 41, and its release build case 42. Cases 36
+to 42 concern release 1.4's metal-only change, whose files run at 3c74896.
+Cases 43
 to 46 come from the reading of release 1.4's function and its plan, and
 their fixes are in the RTL of release 1.5. Each row gives the
 failing case, its severity, the fix now in :doc:`plan`, and the test or run
@@ -374,8 +376,9 @@ their folder under ``tests/cases``.
      - None in release 1.4, whose layout passes. A later change taps a net
        with a strong driver or a close spare, and the stage should report
        each tapped net's slew before and after.
-     - open; sign-off's ``electrical`` check on ``rel-1.4`` (passing, 20 ps
-       left) and the slew table in ``runs/release-1.4.rst``
+     - sign-off's ``electrical`` check on ``rel-1.4`` (passing, 20 ps left)
+       and the slew table in ``runs/release-1.4.rst``; release 1.5's layout
+       has no tapped net
    * - 43
      - A source of 996 to 1023 rows whose grid reads rows from about 994 on:
        the window limit ``lo + 30`` wraps in 10 bits, so ``hi`` is cut to

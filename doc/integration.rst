@@ -48,24 +48,24 @@ which holds the required window with the margin shown.
      - ``axil_clk`` min / mean / max
      - ``axil_clk`` may arrive
    * - slow
-     - 1.272 / 3.151 / 4.593 ns
-     - 2.303 / 3.129 / 3.375 ns
-     - 0.994 ns before to 1.089 ns after ``clk``
+     - 1.253 / 3.177 / 4.266 ns
+     - 2.416 / 3.221 / 3.318 ns
+     - 1.116 ns before to 1.185 ns after ``clk``
    * - typical
-     - 0.773 / 1.928 / 2.778 ns
-     - 1.418 / 1.928 / 2.069 ns
-     - 0.610 ns before to 0.660 ns after
+     - 0.767 / 1.943 / 2.613 ns
+     - 1.490 / 1.988 / 2.045 ns
+     - 0.687 ns before to 0.687 ns after
    * - fast
-     - 0.495 / 1.236 / 1.775 ns
-     - 0.940 / 1.273 / 1.358 ns
-     - 0.410 ns before to 0.390 ns after
+     - 0.494 / 1.245 / 1.671 ns
+     - 0.993 / 1.321 / 1.355 ns
+     - 0.470 ns before to 0.413 ns after
 
 ``make clock-budget`` computes this table from the final layout and fails when
 either side of the range is narrower than 0.3 ns. The figures are from the
-release build ``rel-1.3``. The fast corner is the tightest,
-with 0.110 ns to spare early (hold from ``axil_clk`` into
-``u_regs.g_frame_h[1].value[31]``) and 0.090 ns late (hold from ``clk`` into
-``u_regs.s_axil_rdata[27]``). Release 1.2 had 0.103 ns and 0.145 ns. The
+build ``dev-1.5f``. The fast corner is the tightest,
+with 0.170 ns to spare early (hold from ``axil_clk`` into
+``u_regs.g_frame_h[0].value[29]``) and 0.113 ns late (hold from ``clk`` into
+``u_regs.s_axil_rdata[1]``). The
 early end of ``clk`` belongs to registers on the free trunk near the root,
 such as the core reset synchronizers and the register block.
 
@@ -202,7 +202,7 @@ Further connections along a strap are allowed and can only lower the drop.
 
 ``make power-report`` gives the power of the final netlist with its extracted
 parasitics and the testbench's activity. The figures are in mW, from the
-release build ``rel-1.3``. Clock tree counts the clock buffers and the clock
+build ``dev-1.5f``. Clock tree counts the clock buffers and the clock
 gates, and SRAM the eight macros as their Liberty models estimate them.
 
 .. list-table::
@@ -217,50 +217,50 @@ gates, and SRAM the eight macros as their Liberty models estimate them.
      - Total
    * - Workload
      - typical, 1.20 V, 25 C
-     - 8.43
-     - 5.02
-     - 9.13
+     - 8.44
+     - 4.99
+     - 9.07
      - 10.89
-     - 33.48
+     - 33.38
    * - Idle
      - typical
      - 0.12
      - 0.02
-     - 1.24
+     - 1.18
      - 0.01
-     - 1.39
+     - 1.33
    * - 25% bursts
      - typical
      - 2.52
-     - 1.43
-     - 3.60
+     - 1.42
+     - 3.51
      - 0.96
-     - 8.50
+     - 8.41
    * - Workload
      - slow, 1.08 V, 125 C
-     - 7.11
-     - 4.21
-     - 7.52
+     - 7.12
+     - 4.18
+     - 7.48
      - 8.84
-     - 27.67
+     - 27.61
    * - Workload
      - fast, 1.32 V, -40 C
-     - 10.09
-     - 5.99
-     - 10.90
+     - 10.10
+     - 5.94
+     - 10.80
      - 14.27
-     - 41.24
+     - 41.10
 
 The spare clock is gated off, so the spares row of the report, which holds
 the spare cells, their clock gate, its enable flop and the subtree below the
 gate, draws 0.007 mW at the typical corner in every run. In release 1.1 the
 free-running spare subtree and flops drew 2.2 mW at every load.
 
-The release build's sign-off reads the same workload at the typical
-corner as 33.06 mW (22.23 mW in cells and 10.82 mW in the SRAMs). The difference comes
+Sign-off on the same build reads the workload at the typical
+corner as 32.95 mW (22.13 mW in cells and 10.82 mW in the SRAMs). The difference comes
 from the cell Liberty revision that each reads and from the activity window,
 which is the whole run for sign-off and the steady frames for the report. Plan
-for the fast corner's 41.2 mW. With the workload's 33.06 mW at the typical
+for the fast corner's 41.1 mW. With the workload's 32.95 mW at the typical
 corner, sign-off finds this static drop from the strap ends:
 
 .. list-table::
@@ -270,11 +270,11 @@ corner, sign-off finds this static drop from the strap ends:
      - Worst drop
      - Where
    * - ``VDD``
-     - 3.12 mV (0.260%)
-     - about (807, 915) um, under the projection datapath's clock tree
+     - 2.68 mV (0.223%)
+     - about (1402, 515) um, at a buffer of the ``clk`` trunk
    * - ``VSS``
-     - 3.04 mV (0.254%)
-     - about (988, 790) um, under the filter's clock tree
+     - 2.64 mV (0.220%)
+     - about (1289, 911) um, at a buffer of the bank arbiter's clock tree
 
 Your grid's drop up to the strap ends adds to these figures, so budget the
 two together.
@@ -297,7 +297,7 @@ and ``scan_out[n]`` belong to chain n.
      - 789 each
    * - 6
      - ``clk``
-     - 787
+     - 788
    * - 7
      - ``axil_clk``
      - 424
@@ -413,19 +413,13 @@ hold by 0.140 ns there and 0.316 ns at the slow corner. The recorded trial
 puts the cluster's buffer, exclusive-or, multiplexer and two inverters in
 front of the flop, which leaves +0.093 ns at the fast corner.
 
-Release 1.4 uses 22 spares of clusters 8, 12 and 13 for ``STATUS.WITHDRAWN``
-(``eco/withdrawn.tcl``) and drives ``spare_clock_gate/GATE`` from the flag's
-update condition, net ``eco_withdrawn_gate``, so the spare subtree switches
-only on a withdrawal, on ``CLEAR`` and under the core reset.
-``spare_clock_enable`` keeps its tied ``D`` and drives nothing; a later
-change that uses another spare flop adds its own load condition to that
-enable instead of moving the tie. ``make eco-low`` is the stage that release
-1.4 uses: it routes on Metal2 and Metal3 alone, so that only the Metal1,
-Via1, Metal2, Via2 and Metal3 masks change, and ``make mask-diff`` lists the
-layers that differ. On the release 1.3 layout the spare subtree clocks its
-flops 2.5 ns after the register unit's at the slow corner (3.89 against
-1.35 ns), so a path from the register unit into a spare flop needs about
-1.3 ns of spare gates ahead of it; release 1.4 spends nine.
+``make eco-low ECO_CHANGE=change.tcl ECO_BUILD=build/ipm-change`` applies
+the same calls but routes on Metal2 and Metal3 alone, with every other net
+held, so that only the Metal1, Via1, Metal2, Via2 and Metal3 masks change.
+``make mask-diff ECO_BUILD=build/ipm-change`` lists the layers that differ
+from the base's GDS and fails when Via3 or a layer above differs. A tap on
+an existing net loads its driver with a branch that it was not sized for,
+so check the tapped net's slew against the 0.87 ns limit at the slow corner.
 
 Views
 -----
@@ -433,12 +427,7 @@ Views
 ``make views`` writes the hand-off views of the final layout into the build
 folder, and the LEF, Liberty and SDC views are also committed under
 ``views/``. Each committed view begins with a line naming ``make views``, and
-sign-off compares it with the one just built. These are release 1.3's.
-Release 1.4's views are committed under ``eco/views/`` (``make eco-views``):
-the same files, the LEF byte for byte release 1.3's, the timing models and
-constraints of the changed layout, and the spare list with the 22 spares
-that the change uses marked ``used``. Take a release's views from its own
-folder.
+sign-off compares it with the one just built.
 
 .. list-table::
    :header-rows: 1

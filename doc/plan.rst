@@ -1022,6 +1022,19 @@ release 1.3 (``make route-loss``), and on that build its first round took the
 routed -0.098 ns to +0.125 ns. Hold repair at the tree and in the ECO never
 takes setup below 0.1 ns.
 
+Sizing cannot win back a path whose launching register is clocked later than
+the capturing one. After its setup repair, the ECO therefore puts an
+``sg13g2_buf_1`` ahead of the clock pin of any flop still below 0 ns, where
+the flop has 0.3 ns of hold slack at its input and of setup slack behind its
+output, and stops when the buffer does not gain setup within the margins.
+The flow does not time the typical corner, where the chip allows 0.15 ns of
+slew at a register's clock pin. The ECO raises a buffer that drives a
+register clock pin over 0.2 ns at the slow corner to ``sg13g2_buf_8``,
+because the edge at the slow corner is about 1.6 times the typical one.
+Detailed routing starts from a global route up to 0.5 ns short of setup,
+since the global-route estimate reads long on nets whose guides climb the
+layers and back.
+
 The estimates that every stage before detailed routing repairs against use
 wire and layer RC fitted to the routed extraction by ``make rc-calibrate``
 (``flow/scripts/rc.tcl``). Over the 50 worst setup endpoints of release 1.1

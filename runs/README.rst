@@ -435,6 +435,81 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - not run
      - not run
      - 902,706
+   * - ``dev-1.5a``
+     - fdb136e, the RTL with ``STATUS.WITHDRAWN`` and the three mends
+     - placement, stopped by hand: the flag's clock gate had its scan enable
+       tied low (b0145cd)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - ``dev-1.5b``
+     - b0145cd
+     - global route, stopped at the floor of -0.4 ns: one net of 7 um span
+       read 0.083 pF through 172 guides
+     - -0.435 (global route)
+     - -2.128
+     - +0.050 (fast, global route)
+     - 0
+     - not run
+     - 916,853 (global route)
+   * - ``dev-1.5c``
+     - working tree after fd48eba, floor -0.5 ns; placement and tree byte
+       for byte ``dev-1.5b``'s
+     - final layout and views; the die grew to 2654.40 by 1769.04 um, so
+       the layout was set aside
+     - +0.043
+     - 0
+     - +0.050 (fast)
+     - 0
+     - not run
+     - 918,540 (second ECO round)
+   * - ``dev-1.5d``
+     - 641b412, the released outline held; every stage rerun from synthesis
+     - second ECO round; set aside for the skew step: both rounds ended on
+       ``u_projection.u_scale.row_scale[62]``, launched 0.5 ns later
+     - -0.009
+     - -0.009
+     - +0.041 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - ``dev-1.5e``
+     - 4a926ce, ``dev-1.5d`` from its routed database, the ECO with the
+       capture-clock step
+     - whole run with ``--record``: 29 passed, ``clocks`` failed (five
+       register clock pins at 191.69 ps, typical corner); every own script
+       passed
+     - +0.048
+     - 0
+     - +0.037 (typical)
+     - 0
+     - 0
+     - 906,202
+   * - ``rebuild-1.5e``
+     - fresh clone of 641b412 with an empty build folder, brought to 4a926ce
+       before its ECO stage
+     - final layout and views: placement, tree and final database byte for
+       byte ``dev-1.5e``'s
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 906,202
+   * - ``dev-1.5f``
+     - c77d6e1, ``dev-1.5e`` from its routed database, the ECO with the
+       clock buffer step
+     - whole run with ``--record`` (SIGNOFF PASS, 30 passed), ``--release``
+       (SIGNOFF PASS, 31 passed) and every own script passed
+     - +0.048
+     - 0
+     - +0.037 (typical)
+     - 0
+     - 0
+     - 906,278
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -468,6 +543,9 @@ runs. The records of the runs that decided something are:
 * ``release-1.3.rst``: the per-gate tables of ``rel-1.2`` and
   ``dev-1.3c``, the unit-gate copies ``dev-1.3`` to ``dev-1.3d``, the loss
   from global to detailed routing, the hold calibration and ``rebuild-1.1``.
+* ``release-1.5.rst``: the three defects of release 1.4, their tests seen
+  failing, the layout runs ``dev-1.5a`` to ``dev-1.5f`` and
+  ``rebuild-1.5e``.
 * ``release-1.4.rst``: the ``STATUS.WITHDRAWN`` change on the release 1.3
   layout, its spare mapping, rerouted nets, masks, timing and the slew on
   its tapped nets, the development runs ``dev-1.4a`` to ``dev-1.4``,
@@ -475,9 +553,7 @@ runs. The records of the runs that decided something are:
   ``share-1.4``.
 
 ``signoff.csv`` is written by ``signoff run --record``; the committed one
-holds the figures of the ``--record`` run on ``rel-1.3a`` at e123a4a, which
-the whole run of ``make signoff`` on ``rel-1.3`` matched (``record`` 18 of
-18), for ``ipm``, and those of the ``--record`` run on ``rel-1.4a`` at
-b8df44c for ``ipm_eco``. The ``ipm`` rows came out unchanged on
-``rel-1.4a``, and the whole runs of ``make signoff`` on ``rel-1.4`` matched
-both sets (``record`` 18 of 18 each).
+holds the ``ipm`` figures of the ``--record`` run on ``dev-1.5f`` at
+ca3d4bd, and the ``ipm_eco`` figures of release 1.4's change from the
+``--record`` run on ``rel-1.4a`` at b8df44c, which ``signoff/ipm_eco.toml``
+reads at 3c74896.

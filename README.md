@@ -8,62 +8,56 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: released (1.4).** Release 1.4 is commit e090e0b: release 1.3's
-layout with one register flag, `STATUS.WITHDRAWN`, added as a metal-only
-change on spare cells. It is a drop-in for releases 1.0 to 1.3, with the LEF
-byte for byte release 1.3's and the same outline, pins, pin order and port
-budgets. Its release build, `rel-1.4`, ran one `make signoff` on a fresh
-clone with an empty build folder: SIGNOFF PASS on release 1.3's layout
-(`signoff/ipm.toml`, 31 passed) and on the changed one
-(`signoff/ipm_eco.toml`, 32 passed), every own script passing on both, then
-SIGNOFF PASS with `--release` on the change. Both layouts are byte for byte
-those of the first build from empty, `rel-1.4a`, and release 1.3's is byte
-for byte that of `rel-1.3`. The RTL in `rtl/` stays frozen at ec2a9e0 and
-rebuilds release 1.3; release 1.4's RTL is that with `eco/withdrawn.patch`
-applied. Setup in `func` at the slow corner is +0.124 ns, against the
-+0.10 ns asked. `runs/release-1.4.rst` records the change and its builds,
-and `runs/release-1.3.rst` the layout that it is made on.
+**Status: release 1.5 signed off.** On `dev-1.5f`, the layout of
+c77d6e1, `signoff run signoff/ipm.toml --release` gave SIGNOFF PASS (31
+passed), the whole run with `--record` gave SIGNOFF PASS (30 passed, `record` not applicable while recording), and every own script of `make signoff` passed.
+Release 1.5 mends three defects of release 1.4
+(the window limit wrapped for sources of 996 rows and more, a reset could
+leave an uncommitted frame set or read value behind its synchronizers, and
+the AXI4-Lite responses stayed valid into the reset) in the RTL, which now
+holds `STATUS.WITHDRAWN` too, and lays the block out again. It is a drop-in
+for releases 1.0 to 1.4: the LEF and the spare list are byte for byte
+release 1.3's, with the same outline, pins, pin order and port budgets.
+`runs/release-1.5.rst` records the defects, their tests and the layout
+runs.
 
-![Routed and filled layout of release 1.3, which release 1.4 changes in Metal1 to Metal3 wiring alone: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
+![Routed and filled layout of release 1.5: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
 ## Targets and measured results
 
-Every figure below comes from the release build `rel-1.4` of commit e090e0b
-and is of release 1.4, the changed layout: the whole `signoff/ipm_eco.toml`
-run of `make signoff`, which matched the recorded `runs/signoff.csv` (from
-the `--record` run on the first clean build `rel-1.4a`, whose layouts
-`rel-1.4` reproduced byte for byte), the `--release` run, and the own
-scripts that `make eco-own` ran on the changed netlist and database. Where
-release 1.3's layout (the `ipm` run of the same build, equal to `rel-1.3`)
-differs, the row says so. The figures of releases 1.0 to 1.2 are in
-`runs/release-1.0.rst`, `runs/release-1.1.rst` and `runs/release-1.2.rst`.
+Every figure below is of release 1.5's layout, `dev-1.5f` at c77d6e1: the
+whole sign-off run `signoff run signoff/ipm.toml --record` (whose figures
+are `runs/signoff.csv`), the `--release` run and the own scripts of `make
+signoff`, all on the same build. Where release 1.4 differs, the row gives
+its figure in brackets. The figures of releases 1.0 to 1.3 are in the
+sections and run records below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.124 ns (TNS 0) in `func` and +2.522 ns in `shift` at the slow corner, against the +0.10 ns asked of the release; hold +0.049 ns at worst (fast corner); every mode and corner met; the change's new paths keep hold +0.165 ns and setup +1.593 ns at worst (`make eco-timing`, the same on `dev-1.4` and `rel-1.4`) | `signoff`, `make eco-timing` |
-| Slew | at most 0.87 ns (both modes' constraints) and the library's limits | no pin over at any corner; the least margin is `spare_12_nand/B` on a tapped net, 0.85 of 0.87 ns at the slow corner (release 1.3: an SRAM input, 0.5425 of 0.5952 ns), listed under Release 1.4 | `signoff` |
-| `clk` to `axil_clk` window | `axil_clk` from 0.3 ns before to 0.3 ns after `clk` at every corner | met in both modes at every corner; at the fast corner 0.110 ns to spare early and 0.091 ns late (release 1.3: 0.090 ns) | `signoff`, `make clock-budget` |
-| Port registers | within 0.5 ns of the mean clock arrival | 0.286 ns at worst (slow corner, `clk`), 0.275 ns on `axil_clk` | `signoff` |
-| Clock-pin slew, typical corner | at most 150 ps | 103.0 ps | `signoff` |
+| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.048 ns (TNS 0) in `func` and +2.583 ns in `shift` at the slow corner (+0.124 ns); hold +0.037 ns at worst (typical corner); every mode and corner met | `signoff` |
+| Slew | at most 0.87 ns (both modes' constraints) and the library's limits | no pin over at any corner | `signoff` |
+| `clk` to `axil_clk` window | `axil_clk` from 0.3 ns before to 0.3 ns after `clk` at every corner | met in both modes at every corner; at the fast corner 0.170 ns to spare early and 0.113 ns late (0.110 and 0.091 ns) | `signoff`, `make clock-budget` |
+| Port registers | within 0.5 ns of the mean clock arrival | 0.337 ns at worst (0.286 ns) | `signoff` |
+| Clock-pin slew, typical corner | at most 150 ps | 121.4 ps (103.0 ps) | `signoff` |
 | Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | `signoff` bench, `test=workload` |
 | 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles` |
-| Idle standard-cell power | at most 15% of full load (release target 7%, which `make power-ratio` holds) | 6.14% (1.39 of 22.59 mW, typical corner, extracted parasitics) | `make power-ratio` |
-| 25% bursts | at most 40% of full load (release target 35%, which `make power-ratio` holds) | 33.39% (7.54 mW) | `make power-ratio` |
+| Idle standard-cell power | at most 15% of full load (release target 7%, which `make power-ratio` holds) | 5.90% (1.33 of 22.49 mW, typical corner, extracted parasitics) (6.14%) | `make power-ratio` |
+| 25% bursts | at most 40% of full load (release target 35%, which `make power-ratio` holds) | 33.12% (7.45 mW) (33.39%) | `make power-ratio` |
 | Spare cells with their clock subtree | at most 0.05 mW at every load (release target) | 0.007 mW at the typical corner in every run, 0.0085 mW at the fast corner | `make power-report` |
-| Flops behind clock gates | at least 90% | 99.5% (5,919 of 5,946 in the changed netlist, the flag's flop `spare_12_flop_1` counted; the 115 other spare flops, all behind the spare gate, and the unused enable flop left out; release 1.3: 5,918) | `make gated-flops` |
+| Flops behind clock gates | at least 90% | 99.5% (5,919 of 5,947; the 116 spare flops, all behind the spare gate, left out) | `make gated-flops` |
 | Multiplier and filter operands in empty stages | hold still | no change in the workload, idle, burst and directed runs | `make operand-check` |
-| Power on the workload | at most 34.0 mW at the typical corner (release target) | 33.06 mW (22.23 mW cells, 10.82 mW SRAMs) in sign-off; 33.48 mW in the power report (22.59 mW cells, 10.89 mW SRAMs), which fails above 34.0 mW | `signoff`, `make power-report` |
-| Static IR drop | at most 3% per rail | 0.260% on VDD, 0.254% on VSS, fed at the strap ends | `signoff` |
-| DRC and LVS | clean | 0 violations of 862 KLayout rules; LVS clean on 190,864 instances | `signoff` |
-| Starting utilization | 52% | 52.20% of the L core, with 15,157 um2 of spares, the spare clock gate, its enable flop and their tie cells beside it (0.42%) | `make utilization` |
-| Final utilization | reported | 57.97% of the L core | `make final-floorplan` |
-| Planned size | about 31,000 cells | 60,152 placed cells with buffers, clock tree, repair and spares, as in release 1.3; the patched RTL synthesises to 41,017 logic cells (release 1.3: 41,061) | `signoff` |
-| Spare cells | about 1% of the logic cells, within about 150 um of each | 580 spares in 58 clusters (1.1% of the logic cells), at most 141.5 um from a logic cell outside the SRAM channels, and the spare clock gate with its enable flop; 22 in use by release 1.4, 558 free | `make views` (`eco/views/ipm_spares.csv`) |
+| Power on the workload | at most 34.0 mW at the typical corner (release target) | 32.95 mW in sign-off (33.06 mW); 33.38 mW in the power report (22.49 mW cells, 10.89 mW SRAMs), which fails above 34.0 mW | `signoff`, `make power-report` |
+| Static IR drop | at most 3% per rail | 0.223% on VDD, 0.220% on VSS, fed at the strap ends (0.260%) | `signoff` |
+| DRC and LVS | clean | 0 violations of 862 KLayout rules (the whole run; 590 rules in `--release`); LVS clean on 191,218 instances | `signoff` |
+| Starting utilization | 52% | 52.30% of the L core at release 1.0's outline (52.20%), with 15,157 um2 of spares, the spare clock gate, its enable flop and their tie cells (0.42%) | `make utilization` |
+| Final utilization | reported | 58.07% of the L core | `make final-floorplan` |
+| Planned size | about 31,000 cells | 60,692 placed cells with buffers, clock tree, repair and spares (60,152); 41,535 logic cells after synthesis (41,017) | `signoff` |
+| Spare cells | about 1% of the logic cells, within about 150 um of each | 580 spares in 58 clusters (1.4% of the 41,535 logic cells), placed as in release 1.3, none in use, and the spare clock gate with its enable flop | `make views` (`views/ipm_spares.csv`) |
 | Scan chains | eight, seven on `clk` | 8 chains, longest 789 flops, every one shifts | `make scan-flush` |
-| Line and branch coverage | at least 90% each | 99.2% of lines, 98.9% of branches of the patched RTL (the same on release 1.3's) | `signoff` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20) on the patched RTL, as on release 1.3's; the three survivors break rules that `make formal-rules` proves | `signoff`, `make formal-rules` |
+| Line and branch coverage | at least 90% each | 99.2% of lines, 98.9% of branches | `signoff` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20); the three survivors break rules that `make formal-rules` proves | `signoff`, `make formal-rules` |
 | Outline | bounding box at most 4,655,000 um2 | 4,654,535 um2 (2642.4 by 1761.48 um), LEF byte for byte release 1.3's and its outline and pins those of release 1.0 | `signoff`, `make views-check` |
-| Hand-off views | rebuilt views equal the committed ones | 16 of 16 in `eco/views/` equal; 144 of 144 model port checks within 20 ps of the block's (16 ps at worst) | `signoff`, `make eco-own` |
+| Hand-off views | rebuilt views equal the committed ones | 16 of 16 in `views/` equal; 144 of 144 model port checks within 20 ps of the block's (17 ps at worst) | `signoff`, `make views-check` |
 
 The run names are those of `runs/README.rst`.
 
@@ -77,25 +71,18 @@ sign-off and judges what the flow builds.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants through `signoff` for release 1.3's sources and for the patched copy of release 1.4, the vectors check and the model's self-tests of both, the four-state check, the 384x640 cycle count, the flow through placement, the floorplan checks and `signoff --early` |
+| `make ci` | the test command: lock, bench, coverage and mutants through `signoff`, the vectors check, the model's self-tests, the reset release order, the four-state check, the formal rules, the 384x640 cycle count, the operand check, the flow through placement, the floorplan checks and `signoff --early` |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the band ring and the gather (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
-| `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off run and the own scripts on release 1.3's layout, then the release 1.4 change on it with its own whole sign-off run, own scripts and mask comparison (`make eco-signoff`) |
+| `make signoff` | the whole flow to GDS, the hand-off views, the whole sign-off run and the own scripts |
+| `make reset-order` | releases each reset's clear and step synchronizers one edge apart, in both orders and both domains, and checks the frame set, the next frame and `s_axil_rdata` (Icarus) |
 | `make views` | the hand-off views of the final layout: LEF with the L outline, Liberty and SPEF of each corner (one corner a session), netlist, and the SDC of each mode |
 | `make final-image` | the picture of the final layout that `runs/ipm_final.png` copies |
 | `make views-check` | reads the committed LEF, compares its outline and pins with release 1.0's, and times each committed model against the block's own port timing |
 | `make power-ratio` | idle and 25% burst power against full load on the final netlist; fails above 7% and 35% |
 | `make power-report` | power by run, corner, class and unit from the testbench's activity; fails above 34.0 mW on the workload at the typical corner and above 0.05 mW on the spares row |
 | `make clock-budget` | clock insertion at each corner and the window left between `clk` and `axil_clk`; fails below 0.3 ns either way |
-| `make eco-source` | copies the RTL, model, bench and test cases into `build/eco/src` and applies `eco/withdrawn.patch`, the release 1.4 change |
-| `make eco-synth` | synthesises the patched copy with the flow's own synthesis into `build/ipm-eco/1_synth.v` |
-| `make eco-layout` | applies `eco/withdrawn.tcl` to `build/ipm/6_final.odb` with `make eco-low`, into `build/ipm-eco` |
-| `make eco-views` | the hand-off views of the changed layout in `build/ipm-eco/views` (committed under `eco/views/`) |
-| `make eco-signoff` | the whole `signoff/ipm_eco.toml` run on the changed layout, then `make eco-own` and `make eco-masks` |
-| `make eco-own` | every own script of `make signoff` on the changed layout, with the patched bench where a script simulates |
-| `make eco-masks` | the GDS layers that differ between release 1.3 and the changed layout (`make mask-diff`) |
-| `make eco-timing` | `make eco-metal-timing` on the changed layout, with the flag's nets reported on their own |
 | `make eco-low ECO_CHANGE=file.tcl` | rewires spare cells in the final database in metal alone, routes new and rerouted nets on Metal2 and Metal3 with every other net held, taps nets that only gain pins on their own low segments, into a build folder of its own |
 | `make mask-diff ECO_BUILD=folder` | compares the change's GDS with the base's layer by layer, and fails when Via3 or a layer above differs |
 | `make eco-metal ECO_CHANGE=file.tcl` | rewires spare cells in the final database in metal alone and reroutes only the touched nets on any layer, into a build folder of its own |
@@ -109,6 +96,51 @@ sign-off and judges what the flow builds.
 Documents: `doc/plan.rst` (specification), `doc/interface.rst` (ports and
 registers), `doc/integration.rst`, `doc/design_review.rst`. Runs are recorded
 in `runs/`.
+
+## Release 1.5
+
+Release 1.5 mends three defects of release 1.4 in the RTL and lays the
+block out again, with the same outline, pins, pin order and port budgets.
+`STATUS.WITHDRAWN` is part of the RTL now, with its clock gate opened by
+`scan_en` like every other gate, so its flop joins a scan chain.
+
+| Defect of release 1.4 | Mend | Test |
+|---|---|---|
+| Sources of 996 to 1023 rows: each cell that reads a row from about 994 on takes the border value and sets `WINDOW` | the band ring's window limit (`lo + 30`) is formed in 11 bits, so it no longer wraps | `directed` cases `rows_996` and `rows_1001` |
+| After `rst_n` released through the clear synchronizer one edge before the step synchronizer, a frame ran with the shadow set that was never committed; `s_axil_rdata` kept the last read after `axil_rst_n` the same way | the frame set and `s_axil_rdata` load zeros while their step reset is asserted | `make reset-order`, both orders, both domains |
+| `s_axil_rvalid` and `s_axil_bvalid` stayed high after `axil_rst_n` fell until the step reset asserted | both are gated with the clear reset too | `resets`, with both responses waiting at the fall |
+
+Each test fails on release 1.4's RTL and passes on release 1.5's
+(`runs/release-1.5.rst`). The flow changes in four places, each found by a
+layout run:
+
+| Change | Why |
+|---|---|
+| `DIE_HALF_ROWS` holds release 1.0's outline, and the utilization follows the netlist (52.30%) | the mended netlist alone grew the die by two rows (`dev-1.5c`) |
+| Detailed routing starts from a global route up to 0.5 ns short | one net with three pins within 7 um climbed to Metal5 and back in the global route, which read 0.45 ns that the extraction did not show (`dev-1.5b`) |
+| The ECO delays the capture clock of an endpoint that sizing leaves short, with an `sg13g2_buf_1`, where the flop's hold and output paths allow it | `u_projection.u_scale.row_scale[62]` launches 0.5 ns later in the tree than it captures and stayed at -0.009 ns (`dev-1.5d`) |
+| The ECO raises a buffer that drives a register clock pin over 0.2 ns at the slow corner to `sg13g2_buf_8` | a leaf buffer 250 um from its five flops gave them 191.69 ps at the typical corner, over 150 ps (`dev-1.5e`) |
+
+Still open at this release:
+
+* Setup is +0.048 ns, against release 1.4's +0.124 ns. The paths into
+  `u_projection.u_scale.row_scale` and its numerators launch later in the
+  clock tree than they capture (0.5 ns on `row_scale[62]`), and the scale
+  unit's unchanged RTL synthesises 0.35 ns slower on its worst path than in
+  release 1.3, because ABC maps the flat netlist as a whole. The ECO's
+  capture-clock step lifts only endpoints below 0 ns, and neither cause was
+  worked on beyond it.
+* A 96x160 grid with every cell in the shared banks is bounded at 35,040
+  cycles a frame, above 33,000 (`doc/plan.rst`, Throughput; design review
+  case 46). The testbench's frames take 30,157.
+* No fresh clone of the final commit was built. `rebuild-1.5e`, a fresh
+  clone, reproduced `dev-1.5e` byte for byte, and `dev-1.5f` continues
+  that build from its routed database.
+* Two new checks were not seen failing on their own, and `make reset-order`
+  counts beats and runs on the RTL alone (`runs/release-1.5.rst`).
+* Mutants 23, 96 and 106, the lumped clock-pin capacitance of the timing
+  models and the `--release` DRC without the kit's extra rules stand as in
+  release 1.3.
 
 ## Release 1.2
 
@@ -197,74 +229,28 @@ Still open at this release:
 
 ## Release 1.4
 
-Release 1.4 adds `STATUS.WITHDRAWN` (bit 7), a sticky flag that records a
-withdrawn commit: a shadow write without `COMMIT` that clears a set pending
-mark with no frame copying the set on that edge. It is made as a change after
-tape-out would be, on the release 1.3 layout, in metal alone with spare cells.
-`doc/interface.rst` specifies the flag and `doc/integration.rst`
-(Programming) says how a driver uses it.
+Release 1.4 is commit e090e0b, signed off by the release build `rel-1.4`
+(`runs/release-1.4.rst`). It added `STATUS.WITHDRAWN` to release 1.3's
+layout as a metal-only change on 22 spare cells: the RTL, model and bench
+changes were one patch applied to a copy of release 1.3's sources, and
+`make eco-low` routed the change on Metal2 and Metal3 alone, so that only
+five masks changed and the LEF stayed release 1.3's byte for byte. Its
+figures equal release 1.3's to within a picosecond and 0.002 mW: setup
++0.124 ns, hold +0.049 ns, 33.06 mW, idle 6.14%, bursts 33.39%.
 
-* `rtl/`, `tb/`, `tests/`, `model/` and the flow stay release 1.3's, so that
-  `make` still rebuilds its database byte for byte. The RTL, model and bench
-  changes are one patch, `eco/withdrawn.patch`; the RTL of the base stays
-  frozen at ec2a9e0, and the patch is the one change since, for the reason
-  above. `make eco-source` applies it to a copy in `build/eco/src`.
-* `eco/withdrawn.tcl` wires the flag onto 22 spares of clusters 8, 12 and
-  13 and moves the spare clock gate's enable from its tied flop to the flag's
-  update condition. `make eco-low` routes the change on Metal2 and Metal3
-  alone and holds every other net: no cell is added, removed, moved or
-  resized, 39 nets are rerouted, each named in `runs/release-1.4.rst`, and
-  only the Metal1, Via1, Metal2, Via2 and Metal3 masks change (`make
-  mask-diff`). The LEF is release 1.3's byte for byte.
-* `signoff/ipm_eco.toml` signs the change off with the same limits, its own
-  design file (`eco/design.json`, the patched copy), `[frozen]` against
-  release 1.3's final database with Via3 and every layer above held, and its
-  own views under `eco/views/`. Settings that both configurations share are
-  in `signoff/ipm.common.toml`.
+Release 1.5 replaces it with a new layout, and the files that only the
+metal-only change used stay in the tree outside the build and `make ci`:
+`eco/` (the patch, the change file, its design file and views),
+`scripts/eco_own.mk` and `signoff/ipm_eco.toml`. They run at commit 3c74896,
+where `make signoff` builds release 1.3's layout and then the change. The
+stages that make such a change on any released layout (`make eco-low`,
+`make eco-metal`, `make eco-metal-timing`, `make mask-diff`) stay in the
+build.
 
-The development pass `dev-1.4` ran `make eco-signoff` on a copy of
-`rel-1.3`'s final database: the whole `ipm_eco` run passed 30 checks and
-failed only `rebuilt` and `record`, since the change's views and figures were
-not yet committed; `make eco-own` (every own script on the changed layout)
-and `make eco-masks` passed. Its figures equal release 1.3's to within a
-picosecond and 0.002 mW: setup +0.124 ns, hold +0.049 ns,
-33.06 mW, idle 6.14%, bursts 33.39%, 99.5% of flops gated with the flag's
-counted. Hold on the new paths is +0.165 ns at worst (fast corner, into the
-flag), setup +1.593 ns (slow, the gate enable). `runs/release-1.4.rst` has
-the mapping, the rerouted nets, the masks and the timing of every new path.
-
-The first build of release 1.4 from empty, `rel-1.4a` (a fresh clone of
-8943c57), rebuilt release 1.3's database byte for byte and the changed layout
-byte for byte as `dev-1.4`; its changed views are committed under
-`eco/views/` (b8df44c). On it, `signoff run signoff/ipm_eco.toml --record`
-gave SIGNOFF PASS ipm_eco with 31 passed, and `--record` of `ipm.toml`
-SIGNOFF PASS ipm with 30; the figures are in `runs/signoff.csv` (5daf13b).
-The release build `rel-1.4`, a second fresh clone, of e090e0b (5daf13b with
-the records brought up to date), ran one `make signoff` and then
-`--release`, as the status above says; every figure of its whole runs equals
-those recorded on `rel-1.4a`. Release 1.4 is e090e0b.
-
-Still open at this release:
-
-* Three taps load drivers of release 1.3 that were not sized for a branch:
-  `_41839_`, from a `sg13g2_nand4_1`, reaches 0.85 ns of slew at
-  `spare_12_nand/B` at the slow corner against the 0.87 ns limit (0.30 ns
-  before the change). It passes, with 20 ps left; `runs/release-1.4.rst`
-  (Slew on the tapped nets) has the three nets. The stage does not report a
-  tapped net's slew.
-* Mutants 23, 96 and 106 survive the patched bench as they survive release
-  1.3's, and only `make formal-rules` catches them. The lumped clock-pin
-  capacitance of the timing models, the `--release` DRC without the kit's
-  extra rules, and setup limited by the pyramid's copied gates (+0.124 ns)
-  stand as in release 1.3.
-
-Spares left for a later change: 55 whole clusters and, in the clusters in
-use, `spare_12_flop_0` (whose `Q` a Metal2 clock wire covers, so a change
-must reach it from another side or move that wire), `spare_8_and_or_invert`,
-both flops of cluster 8, and `spare_13_nor`, `spare_13_inverter` and both
-flops of cluster 13: 558 of the 580. The spare clock gate now opens only on the
-flag's updates, so a later change that uses another spare flop must add
-its own load condition to that enable.
+Still open at release 1.4, and closed by release 1.5's layout: three taps
+loaded drivers that were not sized for a branch (`_41839_` reached 0.85 ns
+of slew against 0.87 ns), and `spare_12_flop_0` could not be reached under
+a Metal2 clock wire.
 
 ## Rebuilding a release
 
@@ -277,16 +263,15 @@ git checkout e090e0b     # release 1.4; 3337ffe for 1.3, a1c90da for 1.2, c0657d
 make signoff
 ```
 
-From release 1.4 on, the same `make signoff` first builds and signs off
-release 1.3's database, then applies the patch and the metal-only stage and
-signs off the change with `signoff/ipm_eco.toml`, its own scripts and the
-mask comparison. At e090e0b that one `make signoff` gave both layouts of
-release 1.4 (`rel-1.4`). Commits after it move shared code of the
-metal-only stages into `flow/scripts/eco_edit.tcl` (7bb04e5), which rebuilt
-the changed layout byte for byte (`share-1.4`).
+Release 1.5's layout is that of the current commit, which `make signoff`
+builds and signs off. At e090e0b and up to 3c74896, `make signoff` first
+builds and signs off release 1.3's database, then applies release 1.4's
+patch and metal-only stage and signs off the change with
+`signoff/ipm_eco.toml`, its own scripts and the mask comparison. At e090e0b
+that one `make signoff` gave both layouts of release 1.4 (`rel-1.4`).
 
 Results repeat at the commit's own thread count, which
-`OPENROAD_THREADS` in `flow/config.mk` sets: 8 for releases 1.2 to 1.4 and
+`OPENROAD_THREADS` in `flow/config.mk` sets: 8 for releases 1.2 to 1.5 and
 4 for releases 1.0 and 1.1. Release 1.1's own build started empty at b87ad02
 and was continued at c996640. A fresh clone of c0657dc built from an empty
 folder (`rebuild-1.1` in `runs/README.rst`) gave SIGNOFF PASS with `record`
