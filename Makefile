@@ -45,7 +45,7 @@ signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(IPM_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ipm; \
 	  status=$$?; \
 	  $(MAKE) --no-print-directory -k OWN_STAGE=final grid-cycles x-check operand-check gated-flops power-ratio \
-	    power-report scan-flush utilization final-floorplan ir-sources clock-budget views-check \
+	    power-report scan-flush utilization final-floorplan ir-sources clock-budget views-check antenna-strict \
 	  || status=1; \
 	  exit $$status
 

@@ -67,6 +67,9 @@ export ROUTE_HOLD_FLOOR = -0.05
 export DETAILED_ROUTE_ITERATIONS = 40
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ROUNDS = 3
+# Each SRAM input, and each gate that an SRAM output drives, keeps a diode within this reach
+# (flow/scripts/macro_diodes.tcl). In front of a pin the diode stands beyond the 10 um halo.
+export MACRO_DIODE_REACH = 30
 
 # finishing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -104,15 +107,18 @@ endef
 
 $(DIGESTS)/cts: $(IPM_BUILD)/3_place.odb $(FLOW_DIR)/scripts/cts.tcl $(BACKEND_COMMON) backend-inputs
 	$(digest)
-$(DIGESTS)/route: $(IPM_BUILD)/4_cts.odb $(FLOW_DIR)/scripts/route.tcl $(BACKEND_COMMON) backend-inputs
+$(DIGESTS)/route: $(IPM_BUILD)/4_cts.odb $(addprefix $(FLOW_DIR)/scripts/,route.tcl macro_diodes.tcl) $(BACKEND_COMMON) \
+  backend-inputs
 	$(digest)
 ROUTE_SPEFS = $(foreach corner,$(CORNERS),$(IPM_BUILD)/parasitics/5_route/$(corner).spef)
-$(DIGESTS)/eco: $(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) $(FLOW_DIR)/scripts/eco.tcl $(BACKEND_COMMON) backend-inputs
+$(DIGESTS)/eco: $(IPM_BUILD)/5_route.odb $(ROUTE_SPEFS) $(addprefix $(FLOW_DIR)/scripts/,eco.tcl macro_diodes.tcl) \
+  $(BACKEND_COMMON) backend-inputs
 	$(digest)
 ECO_SPEFS = $(foreach corner,$(CORNERS),$(IPM_BUILD)/parasitics/5_eco/$(corner).spef)
-$(DIGESTS)/eco_2: $(IPM_BUILD)/5_eco.odb $(ECO_SPEFS) $(FLOW_DIR)/scripts/eco.tcl $(BACKEND_COMMON) backend-inputs
+$(DIGESTS)/eco_2: $(IPM_BUILD)/5_eco.odb $(ECO_SPEFS) $(addprefix $(FLOW_DIR)/scripts/,eco.tcl macro_diodes.tcl) \
+  $(BACKEND_COMMON) backend-inputs
 	$(digest)
-$(DIGESTS)/finish: $(IPM_BUILD)/5_eco_2.odb $(addprefix $(FLOW_DIR)/scripts/,finish.tcl stream_gds.py) \
+$(DIGESTS)/finish: $(IPM_BUILD)/5_eco_2.odb $(addprefix $(FLOW_DIR)/scripts/,finish.tcl stream_gds.py macro_diodes.tcl) \
   $(BACKEND_COMMON) backend-inputs
 	$(digest)
 $(DIGESTS)/views: $(IPM_BUILD)/6_final.odb $(FLOW_DIR)/scripts/views.tcl $(BACKEND_COMMON) \

@@ -38,6 +38,7 @@ step x-check make --no-print-directory x-check
 step formal-rules make --no-print-directory formal-rules
 step grid-cycles make --no-print-directory grid-cycles
 step operand-check make --no-print-directory operand-check
+step antenna-cases make --no-print-directory antenna-cases
 step place make --no-print-directory place
 step utilization make --no-print-directory utilization
 step floorplan make --no-print-directory check-floorplan

@@ -65,3 +65,30 @@ gate-table:
 	    | tee $(GATE_TABLE_OUT)/$$corner.log | grep '^gate-table:' || status=1; \
 	  grep -q '^gate-table: wrote' $(GATE_TABLE_OUT)/$$corner.log || status=1; \
 	done; exit $$status
+
+# antenna ratios of the final GDS, where a driver or diode protects a gate only from the layer
+# that joins it (scripts/antenna_strict.py); the SRAMs' own metal and gates are in the GDS
+ANTENNA_GDS ?= $(IPM_BUILD)/6_final.gds
+ANTENNA_OUT ?= $(OWN_BUILD)/antenna
+ANTENNA_THREADS = 4
+.PHONY: antenna-strict antenna-cases
+antenna-strict:
+	python3 scripts/antenna_strict.py $(ANTENNA_GDS) $(DESIGN_NAME) $(ANTENNA_OUT) --threads $(ANTENNA_THREADS) \
+	  --def $(basename $(ANTENNA_GDS)).def $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
+
+# the antenna check on three small layouts of one gate under a 50 um2 Metal1 plate: without a
+# diode and with a diode that only Metal2 joins it must fail, with the diode joined on Metal1 pass
+ANTENNA_CASES = $(OWN_BUILD)/antenna-cases
+antenna-cases:
+	rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	$(or $(PYTHON_EXE),python3) scripts/antenna_cases.py $(ANTENNA_CASES)
+	@status=0; for case in plate:FAIL late_diode:FAIL diode:PASS; do \
+	  name=$${case%%:*}; expected=$${case##*:}; \
+	  python3 scripts/antenna_strict.py $(ANTENNA_CASES)/$$name.gds TOP $(ANTENNA_CASES)/$$name --threads 2 \
+	    > $(ANTENNA_CASES)/$$name.log 2>&1; \
+	  outcome=$$(grep -oE '^antenna-strict: (PASS|FAIL)' $(ANTENNA_CASES)/$$name.log | cut -d' ' -f2); \
+	  [ "$$outcome" = FAIL ] && ! grep -q 'Ant.b from Metal1' $(ANTENNA_CASES)/$$name.log && outcome="FAIL without the Metal1 item"; \
+	  echo "antenna-cases: $$name: $${outcome:-no verdict}, expected $$expected"; \
+	  [ "$$outcome" = "$$expected" ] || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "antenna-cases: PASS"; else echo "antenna-cases: FAIL"; fi; exit $$status

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 load_design $::env(FLOW_RESULTS)/$from.odb
@@ -210,6 +211,7 @@ puts "ECO: [llength $strengthened] clock buffers strengthened, $slow_pins regist
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 
 # legalize new and resized cells alone
+# Each SRAM pin that a new buffer took from its diode or driver gets a diode of its own.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -219,11 +221,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+protect_macro_pins
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {[report_macro_diodes $to]} {
+  puts "Error: SRAM pins without a diode after legalization"
+  exit 1
+}
 
 # clear the wires of every net that changed
 # A net is routed again when its pins changed or one of its cells moved or changed size.

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 load_design $::env(FLOW_RESULTS)/5_eco_2.odb
 set ::clock_tree_built 1
 suppress_message STA 1062
@@ -17,6 +18,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 check_supplies
+if {[report_macro_diodes final]} {
+  puts "Error: SRAM pins without a diode"
+  exit 1
+}
 
 # check the routing before writing
 set antennas [check_antennas -report_file $::env(FLOW_RESULTS)/reports/6_final_antenna.rpt]

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 load_design $::env(FLOW_RESULTS)/4_cts.odb
 set ::clock_tree_built 1
 suppress_message STA 1062
@@ -29,9 +30,11 @@ proc overflow_of {log} {
 }
 
 # route the nets that legalization moved
+# A repair that buffers an SRAM pin apart from its diode leaves the pin bare, so the diodes are
+# made up before each legalization.
 proc route_incrementally {} {
   global_route -start_incremental
-  detailed_placement
+  protect_macro_pins
   tee -variable log {global_route -end_incremental -verbose}
   return [overflow_of $log]
 }
@@ -44,6 +47,11 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4 $::env(ROUTE_ADJUST_UPPER)
 set_global_routing_layer_adjustment Metal5 $::env(ROUTE_ADJUST_UPPER)
+
+# protect the SRAMs' pins
+protect_macro_pins
+check_placement -verbose
+report_macro_diodes placement
 
 # route globally
 # Congestion is allowed so that an overflow is reported with its map rather than stopping the
@@ -75,6 +83,10 @@ repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 set overflow [route_incrementally]
 set antennas [check_antennas -report_file $reports/5_1_antenna.rpt]
+if {[report_macro_diodes "global route"]} {
+  puts "Error: SRAM pins without a diode after legalization"
+  exit 1
+}
 estimate_parasitics -global_routing
 write_db $::env(FLOW_RESULTS)/5_1_global_route.odb
 stage_report 5_1_global_route [dict create overflow $overflow antenna_violations $antennas]

@@ -71,7 +71,7 @@ sign-off and judges what the flow builds.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, bench, coverage and mutants through `signoff`, the vectors check, the model's self-tests, the reset release order, the four-state check, the formal rules, the 384x640 cycle count, the operand check, the flow through placement, the floorplan checks and `signoff --early` |
+| `make ci` | the test command: lock, bench, coverage and mutants through `signoff`, the vectors check, the model's self-tests, the reset release order, the four-state check, the formal rules, the 384x640 cycle count, the operand check, the antenna check's three cases, the flow through placement, the floorplan checks and `signoff --early` |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make model` | runs the Murphi models of the band ring and the gather (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
@@ -82,6 +82,8 @@ sign-off and judges what the flow builds.
 | `make views-check` | reads the committed LEF, compares its outline and pins with release 1.0's, and times each committed model against the block's own port timing |
 | `make power-ratio` | idle and 25% burst power against full load on the final netlist; fails above 7% and 35% |
 | `make power-report` | power by run, corner, class and unit from the testbench's activity; fails above 34.0 mW on the workload at the typical corner and above 0.05 mW on the spares row |
+| `make antenna-strict` | antenna ratios of the final GDS, SRAM metal and gates included, with a driver or diode protecting a gate only from the layer that joins it: a run-time copy of the kit's antenna deck so changed, in the build folder; fails on any item (over half an hour) |
+| `make antenna-cases` | the antenna check on three small generated layouts: a gate under a 50 um2 Metal1 plate without a diode and with a diode that only Metal2 joins must fail, with the diode on Metal1 pass |
 | `make clock-budget` | clock insertion at each corner and the window left between `clk` and `axil_clk`; fails below 0.3 ns either way |
 | `make eco-low ECO_CHANGE=file.tcl` | rewires spare cells in the final database in metal alone, routes new and rerouted nets on Metal2 and Metal3 with every other net held, taps nets that only gain pins on their own low segments, into a build folder of its own |
 | `make mask-diff ECO_BUILD=folder` | compares the change's GDS with the base's layer by layer, and fails when Via3 or a layer above differs |
