@@ -381,7 +381,14 @@ layout with::
 
 whose ``[frozen]`` section holds the ports, pins, outline, placement, clock
 tree and base layers to the signed-off layout. ``runs/metal-eco-trial.rst``
-records one such change.
+records one such change. Neither the router's check nor ``signoff`` sees
+the SRAMs' own metal and gates, so check the changed GDS's antenna ratios
+layer by layer too, with::
+
+   make antenna-strict ANTENNA_GDS=build/ipm-change/6_final.gds ANTENNA_OUT=build/ipm-change/antenna
+
+which fails on any gate over the kit's unprotected ratios. A change that
+moves an SRAM net away from its diode or tie cell can fail it.
 
 Time the changed layout in both modes at the slow, typical and fast corners
 with::

@@ -1035,6 +1035,22 @@ Detailed routing starts from a global route up to 0.5 ns short of setup,
 since the global-route estimate reads long on nets whose guides climb the
 layers and back.
 
+A gate is protected from antenna charge while a layer is etched only by a
+diffusion, a diode's or a driver's, that the metal up to that layer joins it
+to, and the router joins a net's pieces on whichever layers suit it. Each
+SRAM input gate already carries up to 70 of the kit's ratio of 200 in the
+macro's own wire, and a gate that an SRAM output drives is bare until the
+route reaches the macro's pin, since the output's driver lies inside the
+macro. The router's antenna check reads neither from the GDS as built. So
+before global routing every SRAM input, and every gate that an SRAM output
+drives, keeps a diffusion on its net within 30 um: its tie cell or driver
+where one stands there, or else an ``sg13g2_antennanp`` in the nearest free
+site (``flow/scripts/macro_diodes.tcl``). The diodes and those drivers are
+held while each later legalization runs, a pin that a repair's new buffer
+takes from its diode or driver gets a diode of its own, and the route, ECO
+and finishing stages stop on a bare pin. ``make antenna-strict`` checks the final GDS, the SRAMs' metal and gates
+included, with a diffusion counted only from the layer that joins it.
+
 The estimates that every stage before detailed routing repairs against use
 wire and layer RC fitted to the routed extraction by ``make rc-calibrate``
 (``flow/scripts/rc.tcl``). Over the 50 worst setup endpoints of release 1.1

@@ -295,14 +295,43 @@ proc report_macro_diodes {label} {
 }
 
 # legalize, with every SRAM pin keeping a diode or driver in reach
-# Diodes are added and the design legalized until no pin is left without, at most four rounds.
+# The cells that a repair added are legalized first, since a driver is held where it stands and
+# a new one held before legalization kept the orientation it was dropped with (hold26673 of
+# dev-1.6a, R0 in an MX row, whose rails then missed the grid). Diodes are then added and the
+# design legalized until no pin is left without, at most four rounds.
 proc protect_macro_pins {} {
+  detailed_placement
   for {set round 1} {$round <= 4} {incr round} {
     set added [add_macro_diodes]
-    detailed_placement
+    if {$added} {
+      detailed_placement
+    }
     release_macro_diodes
     if {!$added} {
-      return
+      break
     }
+  }
+  check_row_orientations
+}
+
+# stop on a cell whose orientation does not match its row's, or that stands off the rows
+proc check_row_orientations {} {
+  set block [ord::get_db_block]
+  array set orients {}
+  foreach row [$block getRows] {
+    set orients([[$row getBBox] yMin]) [$row getOrient]
+  }
+  set wrong {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set y [lindex [$inst getLocation] 1]
+    set allowed [expr {![info exists orients($y)] ? {} : $orients($y) eq "R0" ? {R0 MY} : {MX R180}}]
+    if {[$inst getOrient] ni $allowed} {
+      lappend wrong "[$inst getName] [$inst getOrient]"
+    }
+  }
+  if {[llength $wrong]} {
+    puts "Error: [llength $wrong] cells off their rows' orientation, for example [join [lrange $wrong 0 4] {, }]"
+    exit 1
   }
 }
