@@ -211,7 +211,45 @@ puts "ECO: [llength $strengthened] clock buffers strengthened, $slow_pins regist
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 
 # legalize new and resized cells alone
-# Each SRAM pin that a new buffer took from its diode or driver gets a diode of its own.
+# Each SRAM pin that a new buffer took from its diode or driver gets a diode of its own, as
+# protect_macro_pins gives it (flow/scripts/macro_diodes.tcl). Here the unchanged cells are
+# locked, so a diode that found no free site in reach frees the locked cells under it to move:
+# on dev-1.6b such a diode stood over a clock buffer, and legalization stopped (DPL-0033).
+proc free_cells_under_diodes {} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match macro_diode_* [$inst getName]]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} continue
+    set box [$inst getBBox]
+    foreach diode $boxes {
+      if {[$box xMin] < [$diode xMax] && [$diode xMin] < [$box xMax] &&
+          [$box yMin] < [$diode yMax] && [$diode yMin] < [$box yMax]} {
+        $inst setPlacementStatus PLACED
+        puts "ECO: [$inst getName] moves aside for a diode"
+        break
+      }
+    }
+  }
+}
+proc protect_locked_macro_pins {} {
+  detailed_placement
+  for {set round 1} {$round <= 4} {incr round} {
+    set added [add_macro_diodes]
+    if {$added} {
+      free_cells_under_diodes
+      detailed_placement
+    }
+    release_macro_diodes
+    if {!$added} {
+      break
+    }
+  }
+  check_row_orientations
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -221,7 +259,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-protect_macro_pins
+protect_locked_macro_pins
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
