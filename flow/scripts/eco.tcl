@@ -38,11 +38,27 @@ foreach corner $::env(CORNERS) {
 set before [stage_report ${to}_before]
 set violations [expr {[dict get $before max_slew_violations] + [dict get $before max_capacitance_violations] +
   [dict get $before max_fanout_violations]}]
+
+# register clock pins over the ECO's slew limit, at the slow corner
+# The chip allows 0.15 ns of slew at a register's clock pin at the typical corner, which the flow
+# does not time. The edge at the slow corner is about 1.6 times the typical one.
+set clock_slew_limit 0.2
+proc slow_clock_pins {} {
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] &&
+        [get_property $pin slew_max] > $::clock_slew_limit} {
+      incr count
+    }
+  }
+  return $count
+}
+set slow_pins [slow_clock_pins]
 # The test holds the repair's own margins: on rel-1.2a the second round left +0.002 ns as it
 # found it, where repairing to the margin gave +0.065 ns (dev-1.2f).
 if {[sta::worst_slack -max] >= $::env(ECO_SETUP_MARGIN) && [sta::worst_slack -min] >= $::env(HOLD_SLACK_MARGIN) &&
-    $violations == 0} {
-  puts "ECO: the routed design meets its margins and the electrical limits, nothing to repair"
+    $violations == 0 && $slow_pins == 0} {
+  puts "ECO: the routed design meets its margins, the electrical limits and the clock-pin slew limit, nothing to repair"
   write_db $::env(FLOW_RESULTS)/$to.odb
   file delete -force $::env(FLOW_RESULTS)/parasitics/$to
   file copy $::env(FLOW_RESULTS)/parasitics/$from $::env(FLOW_RESULTS)/parasitics/$to
@@ -179,11 +195,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoi
 puts "ECO: $skewed capture clocks delayed"
 
 # strengthen the clock buffers of slow register clock pins
-# The chip allows 0.15 ns of slew at a register's clock pin at the typical corner, which the
-# flow does not time. On dev-1.5e the tree builder left a leaf sg13g2_buf_4 250 um from its five
-# flops, which saw 0.31 ns at the slow corner and 0.19 ns at the typical one. An sg13g2_buf_8
-# took them to 0.18 ns at the slow corner. The edge at the slow corner is 1.6 times the typical one.
-set clock_slew_limit 0.2
+# On dev-1.5e the tree builder left a leaf sg13g2_buf_4 250 um from its five flops, which saw
+# 0.31 ns at the slow corner and 0.19 ns at the typical one. An sg13g2_buf_8 took them to 0.18 ns
+# at the slow corner.
 set strengthened {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] ||
@@ -200,14 +214,48 @@ foreach pin [get_pins -hierarchical */CLK] {
 foreach name $strengthened {
   puts "ECO: clock buffer $name raised to sg13g2_buf_8"
 }
-set slow_pins 0
+puts "ECO: [llength $strengthened] clock buffers strengthened, [slow_clock_pins] register clock pins left over $clock_slew_limit ns"
+
+# split the clock nets whose register pins stay slow behind a strong buffer
+# On dev-1.6c the leaf buffer of u_projection.u_datapath's gate 4 stood 250 um from its five
+# flops. Raised to sg13g2_buf_8 in the first round and routed again, it still gave them 0.219 ns
+# at the slow corner and 168.82 ps at the typical one. A second sg13g2_buf_8 at the flops' centre
+# then drives their clock pins, which clocks them one buffer later, so each flop must keep
+# the skew step's room behind its output; the hold repair below takes care of its input.
+set clock_splits 0
+set split_nets {}
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] &&
-      [get_property $pin slew_max] > $clock_slew_limit} {
-    incr slow_pins
+  if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] ||
+      [get_property $pin slew_max] <= $clock_slew_limit} continue
+  set net [get_nets -of_objects $pin]
+  if {[get_full_name $net] in $split_nets} continue
+  lappend split_nets [get_full_name $net]
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $load]
+    if {![string match sg13g2_*df* [get_property $cell ref_name]] || [get_property $load lib_pin_name] ne "CLK"} continue
+    set output [get_pins [get_full_name $cell]/Q]
+    if {[llength $output] && [get_property $output slack_max] < $skew_room} {
+      puts "ECO: [get_full_name $cell] keeps its clock net, with [get_property $output slack_max] ns of setup behind Q"
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    lappend loads $load
   }
+  if {![llength $loads]} continue
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $loads -location $location \
+    -buffer_name eco_clock_$clock_splits -net_name eco_clock_$clock_splits
+  puts [format "ECO: %d register clock pins of %s driven by eco_clock_%d at %.1f %.1f um" \
+    [llength $loads] [get_full_name $net] $clock_splits {*}$location]
+  incr clock_splits
 }
-puts "ECO: [llength $strengthened] clock buffers strengthened, $slow_pins register clock pins left over $clock_slew_limit ns"
+puts "ECO: $clock_splits clock nets split"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 
 # legalize new and resized cells alone
