@@ -11,7 +11,8 @@ release 1.4 added cases 36 to 41, and its release build case 42. Cases 36
 to 42 concern release 1.4's metal-only change, whose files run at 3c74896.
 Cases 43
 to 46 come from the reading of release 1.4's function and its plan, and
-their fixes are in the RTL of release 1.5. Each row gives the
+their fixes are in the RTL of release 1.5. Case 47 comes from a layer-by-layer
+antenna check of release 1.5's GDS, and its fix is in the flow of release 1.6. Each row gives the
 failing case, its severity, the fix now in :doc:`plan`, and the test or run
 that covers it. Bench runs are named by their plusargs and test vectors by
 their folder under ``tests/cases``.
@@ -417,3 +418,18 @@ their folder under ``tests/cases``.
      - None in the RTL. The Throughput section gives the bound, and the
        33,000-cycle figure holds for the testbench frames.
      - ``test=workload`` (``FIGURE frame_cycles``)
+   * - 47
+     - A gate inside an SRAM, or one that an SRAM output drives, is
+       protected only by a diffusion that the metal etched so far joins it
+       to. On release 1.5's layout the router joined one SRAM input's driver
+       to the pin only through Metal5, so the pin's gates carried the
+       macro's own wire and the route up to Metal4 unprotected: a ratio of
+       226.3 against 200.
+       ``check_antennas`` and ``signoff``'s antenna check read the SRAMs'
+       abstracts and passed it.
+     - high
+     - Before global routing each SRAM input and each gate on an SRAM
+       output keeps a diffusion on its net within 30 um, its tie cell or
+       driver or else an added diode, through every later legalization.
+     - ``make antenna-strict`` on the final GDS, seen failing on release
+       1.5's layout (``rebuild-1.5f``); ``make antenna-cases``

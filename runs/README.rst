@@ -510,6 +510,38 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 0
      - 0
      - 906,278
+   * - ``rebuild-1.5f``
+     - fresh build of 8a33fa7 (release 1.5) from an empty build folder
+     - final layout: ``6_final.odb`` byte for byte ``dev-1.5f``'s; ``make
+       antenna-strict`` (run from 064995f) failed with 18 items, four gates
+       in one SRAM at 226.3 and 202.2
+     - +0.048 (flow)
+     - 0
+     - +0.041 (fast, flow)
+     - 0
+     - not run
+     - 906,278
+   * - ``dev-1.6a``
+     - 064995f, placement and tree of ``rebuild-1.5f``
+     - finishing, stopped on the supply check: a hold delay cell held FIRM
+       before legalization stood R0 in an MX row (303025e); ``make
+       antenna-strict`` on a GDS streamed from its routed database passed
+     - +0.064 (flow, second ECO round)
+     - 0
+     - +0.050 (fast, flow)
+     - 0
+     - not run
+     - 912,496 (second ECO round)
+   * - ``dev-1.6b``
+     - 303025e, tree of ``rebuild-1.5f``
+     - first ECO round, stopped by legalization: a diode held over a locked
+       clock buffer (a9b3b08)
+     - -0.007 (routed)
+     - -0.007
+     - +0.002 (fast, routed)
+     - 0
+     - not run
+     - 910,969 (routed)
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing

@@ -99,6 +99,29 @@ Documents: `doc/plan.rst` (specification), `doc/interface.rst` (ports and
 registers), `doc/integration.rst`, `doc/design_review.rst`. Runs are recorded
 in `runs/`.
 
+## Release 1.6
+
+Release 1.6 lays release 1.5's RTL out again so that no gate inside an SRAM,
+and no gate that an SRAM output drives, is left unprotected from antenna
+charge while the lower metals are etched. Release 1.5's layout passed
+`signoff`'s antenna check, which runs `check_antennas` on the SRAMs'
+abstracts, and the kit's antenna deck, which counts a net as protected once
+any layer joins a diffusion to it. Read layer by layer, with the SRAMs'
+metal and gates, four gates inside one SRAM were over the kit's ratio of 200:
+two at 226.3 from Metal4 and two at 202.2 from Metal3 (`rebuild-1.5f`).
+
+| Change | What it does |
+|---|---|
+| `flow/scripts/macro_diodes.tcl`, before global routing | every SRAM input, and every gate that an SRAM output drives, keeps a diffusion on its net within 30 um: its tie cell or driver where one stands there, else an `sg13g2_antennanp` in the nearest free site; the diodes and those drivers are held through each later legalization, a pin that a repair's buffer takes from its protection gets a diode of its own, and the route, ECO and finishing stages stop on a bare pin or a cell off its row's orientation |
+| the ECO frees locked cells under a diode that found no free site | its legalization stopped on such a diode over a clock buffer (`dev-1.6b`) |
+| the ECO splits a clock net whose register pins stay over 0.2 ns at the slow corner behind an `sg13g2_buf_8` | the leaf buffer that release 1.5 raised to `sg13g2_buf_8` routed differently and gave its five flops 168.82 ps at the typical corner (`dev-1.6c`) |
+| `make antenna-strict` | checks the final GDS with a run-time copy of the kit's deck in which a diffusion protects a gate only from the layer that joins it; fails on any item; in `make signoff` |
+| `make antenna-cases` | holds that check to three generated layouts; in `make ci` |
+
+The check itself is the project's: `signoff` does not read antennas from
+the GDS, so `make antenna-strict` stands beside its antenna check, which
+still passes. `runs/release-1.6.rst` records the runs.
+
 ## Release 1.5
 
 Release 1.5 mends three defects of release 1.4 in the RTL and lays the
@@ -261,19 +284,20 @@ pointing to an empty folder:
 
 ```
 git clone <repository> ipm && cd ipm
-git checkout e090e0b     # release 1.4; 3337ffe for 1.3, a1c90da for 1.2, c0657dc for 1.1, 82ff3c4 for 1.0
+git checkout 8a33fa7     # release 1.5; e090e0b for 1.4, 3337ffe for 1.3, a1c90da for 1.2, c0657dc for 1.1, 82ff3c4 for 1.0
 make signoff
 ```
 
-Release 1.5's layout is that of the current commit, which `make signoff`
-builds and signs off. At e090e0b and up to 3c74896, `make signoff` first
+Release 1.6's layout is that of the current commit, which `make signoff`
+builds and signs off. A fresh build of 8a33fa7 from an empty build folder
+(`rebuild-1.5f`) gave release 1.5's final database byte for byte. At e090e0b and up to 3c74896, `make signoff` first
 builds and signs off release 1.3's database, then applies release 1.4's
 patch and metal-only stage and signs off the change with
 `signoff/ipm_eco.toml`, its own scripts and the mask comparison. At e090e0b
 that one `make signoff` gave both layouts of release 1.4 (`rel-1.4`).
 
 Results repeat at the commit's own thread count, which
-`OPENROAD_THREADS` in `flow/config.mk` sets: 8 for releases 1.2 to 1.5 and
+`OPENROAD_THREADS` in `flow/config.mk` sets: 8 for releases 1.2 to 1.6 and
 4 for releases 1.0 and 1.1. Release 1.1's own build started empty at b87ad02
 and was continued at c996640. A fresh clone of c0657dc built from an empty
 folder (`rebuild-1.1` in `runs/README.rst`) gave SIGNOFF PASS with `record`
