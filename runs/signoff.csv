@@ -2,19 +2,19 @@ name,figure,value
 ipm,bench_frame_cycles,30157
 ipm,bench_idle_end_ns,35958
 ipm,bench_idle_start_ns,1104
-ipm,cell_area_um2,906278
+ipm,cell_area_um2,912885
 ipm,core_area_um2,4.55955e+06
 ipm,die_area_um2,4.65453e+06
 ipm,excepted_endpoints,2998
 ipm,exceptions,10
-ipm,hold_slack_ns,0.037437
+ipm,hold_slack_ns,0.036212
 ipm,max_delays_ns,66.0868
 ipm,period_ns,8.6956
-ipm,power_mw,32.9504
-ipm,setup_slack_ns,0.047637
+ipm,power_mw,33.0171
+ipm,setup_slack_ns,0.039336
 ipm,synth_cells,52941
 ipm,timed_endpoints,26909
-ipm,wire_length_um,3.51235e+06
+ipm,wire_length_um,3.52654e+06
 ipm_eco,bench_frame_cycles,30157
 ipm_eco,bench_idle_end_ns,35958
 ipm_eco,bench_idle_start_ns,1104
