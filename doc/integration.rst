@@ -48,23 +48,23 @@ which holds the required window with the margin shown.
      - ``axil_clk`` min / mean / max
      - ``axil_clk`` may arrive
    * - slow
-     - 1.253 / 3.177 / 4.266 ns
-     - 2.416 / 3.221 / 3.318 ns
-     - 1.116 ns before to 1.185 ns after ``clk``
+     - 1.273 / 3.192 / 4.363 ns
+     - 2.418 / 3.228 / 3.350 ns
+     - 1.122 ns before to 1.160 ns after ``clk``
    * - typical
-     - 0.767 / 1.943 / 2.613 ns
-     - 1.490 / 1.988 / 2.045 ns
-     - 0.687 ns before to 0.687 ns after
+     - 0.778 / 1.951 / 2.674 ns
+     - 1.492 / 1.992 / 2.064 ns
+     - 0.697 ns before to 0.670 ns after
    * - fast
-     - 0.494 / 1.245 / 1.671 ns
-     - 0.993 / 1.321 / 1.355 ns
-     - 0.470 ns before to 0.413 ns after
+     - 0.499 / 1.249 / 1.708 ns
+     - 0.995 / 1.324 / 1.367 ns
+     - 0.478 ns before to 0.398 ns after
 
 ``make clock-budget`` computes this table from the final layout and fails when
 either side of the range is narrower than 0.3 ns. The figures are from the
-build ``dev-1.5f``. The fast corner is the tightest,
-with 0.170 ns to spare early (hold from ``axil_clk`` into
-``u_regs.g_frame_h[0].value[29]``) and 0.113 ns late (hold from ``clk`` into
+build ``dev-1.6d``. The fast corner is the tightest,
+with 0.178 ns to spare early (hold from ``axil_clk`` into
+``u_regs.g_frame_h[0].value[29]``) and 0.098 ns late (hold from ``clk`` into
 ``u_regs.s_axil_rdata[1]``). The
 early end of ``clk`` belongs to registers on the free trunk near the root,
 such as the core reset synchronizers and the register block.
@@ -202,7 +202,7 @@ Further connections along a strap are allowed and can only lower the drop.
 
 ``make power-report`` gives the power of the final netlist with its extracted
 parasitics and the testbench's activity. The figures are in mW, from the
-build ``dev-1.5f``. Clock tree counts the clock buffers and the clock
+build ``dev-1.6d``. Clock tree counts the clock buffers and the clock
 gates, and SRAM the eight macros as their Liberty models estimate them.
 
 .. list-table::
@@ -218,10 +218,10 @@ gates, and SRAM the eight macros as their Liberty models estimate them.
    * - Workload
      - typical, 1.20 V, 25 C
      - 8.44
-     - 4.99
-     - 9.07
+     - 5.02
+     - 9.10
      - 10.89
-     - 33.38
+     - 33.45
    * - Idle
      - typical
      - 0.12
@@ -232,24 +232,24 @@ gates, and SRAM the eight macros as their Liberty models estimate them.
    * - 25% bursts
      - typical
      - 2.52
-     - 1.42
-     - 3.51
+     - 1.43
+     - 3.52
      - 0.96
-     - 8.41
+     - 8.42
    * - Workload
      - slow, 1.08 V, 125 C
      - 7.12
-     - 4.18
-     - 7.48
+     - 4.21
+     - 7.51
      - 8.84
-     - 27.61
+     - 27.67
    * - Workload
      - fast, 1.32 V, -40 C
      - 10.10
-     - 5.94
-     - 10.80
+     - 5.98
+     - 10.83
      - 14.27
-     - 41.10
+     - 41.17
 
 The spare clock is gated off, so the spares row of the report, which holds
 the spare cells, their clock gate, its enable flop and the subtree below the
@@ -257,10 +257,10 @@ gate, draws 0.007 mW at the typical corner in every run. In release 1.1 the
 free-running spare subtree and flops drew 2.2 mW at every load.
 
 Sign-off on the same build reads the workload at the typical
-corner as 32.95 mW (22.13 mW in cells and 10.82 mW in the SRAMs). The difference comes
+corner as 33.02 mW (22.19 mW in cells and 10.83 mW in the SRAMs). The difference comes
 from the cell Liberty revision that each reads and from the activity window,
 which is the whole run for sign-off and the steady frames for the report. Plan
-for the fast corner's 41.1 mW. With the workload's 32.95 mW at the typical
+for the fast corner's 41.2 mW. With the workload's 33.02 mW at the typical
 corner, sign-off finds this static drop from the strap ends:
 
 .. list-table::
@@ -270,10 +270,10 @@ corner, sign-off finds this static drop from the strap ends:
      - Worst drop
      - Where
    * - ``VDD``
-     - 2.68 mV (0.223%)
-     - about (1402, 515) um, at a buffer of the ``clk`` trunk
+     - 2.66 mV (0.221%)
+     - about (1282, 937) um, at the root buffer of the gather's sampled clock
    * - ``VSS``
-     - 2.64 mV (0.220%)
+     - 2.65 mV (0.221%)
      - about (1289, 911) um, at a buffer of the bank arbiter's clock tree
 
 Your grid's drop up to the strap ends adds to these figures, so budget the

@@ -542,6 +542,27 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 0
      - not run
      - 910,969 (routed)
+   * - ``dev-1.6c``
+     - a9b3b08, ``dev-1.6b`` from its routed database
+     - final layout; every layout and timing check of ``signoff run
+       --only`` passed but ``clocks``: five register clock pins at 168.82 ps
+       at the typical corner (bc80443)
+     - +0.039 (flow)
+     - 0
+     - +0.051 (fast, flow)
+     - 0
+     - not run
+     - 912,828
+   * - ``dev-1.6d``
+     - bc80443, ``dev-1.6b`` from its routed database
+     - whole run with ``--record`` (SIGNOFF PASS, 30 passed), ``--release``
+       and every own script passed, ``make antenna-strict`` among them
+     - +0.039
+     - 0
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 912,885
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -578,6 +599,9 @@ runs. The records of the runs that decided something are:
 * ``release-1.5.rst``: the three defects of release 1.4, their tests seen
   failing, the layout runs ``dev-1.5a`` to ``dev-1.5f`` and
   ``rebuild-1.5e``.
+* ``release-1.6.rst``: the antenna fault of release 1.5's layout, the
+  layer-by-layer antenna check and its cases, the SRAM pin diodes, the layout
+  runs ``dev-1.6a`` to ``dev-1.6d`` and ``rebuild-1.5f``.
 * ``release-1.4.rst``: the ``STATUS.WITHDRAWN`` change on the release 1.3
   layout, its spare mapping, rerouted nets, masks, timing and the slew on
   its tapped nets, the development runs ``dev-1.4a`` to ``dev-1.4``,
@@ -585,7 +609,7 @@ runs. The records of the runs that decided something are:
   ``share-1.4``.
 
 ``signoff.csv`` is written by ``signoff run --record``; the committed one
-holds the ``ipm`` figures of the ``--record`` run on ``dev-1.5f`` at
-ca3d4bd, and the ``ipm_eco`` figures of release 1.4's change from the
+holds the ``ipm`` figures of the ``--record`` run on ``dev-1.6d`` at
+ffcf12a, and the ``ipm_eco`` figures of release 1.4's change from the
 ``--record`` run on ``rel-1.4a`` at b8df44c, which ``signoff/ipm_eco.toml``
 reads at 3c74896.

@@ -112,3 +112,38 @@ Runs
      - bc80443, ``dev-1.6b`` from its routed database
      - the release layout: the second ECO round put ``eco_clock_026757``, an
        ``sg13g2_buf_8``, at the five flops' centre; sign-off below
+
+In the second ECO round of ``dev-1.6d`` the log names the new buffer
+``eco_clock_0``, but ``insert_buffer`` appended a number, and the database
+holds it as ``eco_clock_026757``. The same round reported "wires of 0 nets
+cleared", since the changed nets had no wires left by then; the incremental
+global route rerouted 12 nets, detailed routing left no marker, and
+``signoff``'s routing, DRC and LVS checks passed.
+
+Sign-off of ``dev-1.6d``
+------------------------
+
+* ``signoff run signoff/ipm.toml --record``: ``SIGNOFF PASS ipm: 30
+  passed`` (not applicable: ``frozen``, ``levels``, ``faults``,
+  ``record``), DRC over 862 KLayout rules with 0 violations, LVS over
+  191,675 instances, 61,032 nets and 184 ports clean. Its figures are the
+  committed ``runs/signoff.csv``.
+* ``signoff run signoff/ipm.toml --release``: see ``runs/README.rst``.
+* Own scripts of ``make signoff``, all PASS: grid-cycles (260,023),
+  x-check, operand-check, gated-flops (5,919 of 5,947), power-ratio (idle
+  5.87%, bursts 33.09%), power-report (33.447 mW on the workload, spares
+  0.0070 mW), scan-flush (8 chains, longest 789), utilization (52.30%),
+  final-floorplan (58.25%), ir-sources, clock-budget (fast corner 0.178 ns
+  early and 0.098 ns late beyond 0.3 ns), views-check (144 of 144, 17 ps
+  at worst), antenna-strict (0 items, 965 s).
+* Timing: setup +0.039 ns at the slow corner in ``func``
+  (``u_projection.u_scale.larger_sign`` to ``row_scale[62]``), +2.570 ns in
+  ``shift``; hold +0.036 ns at the fast corner (an output's hold,
+  ``m_axis_bev_tlast``); clock-pin slew 100.1 ps at the typical corner;
+  port registers within 0.380 ns of the mean arrival; IR drop 0.221%.
+* The final layout holds 1,320 ``macro_diode_*`` cells and 197 diodes of
+  the router's own antenna repair (260 in release 1.5), 61,938 placed cells
+  and 912,885 um2 of standard cells against release 1.5's 60,692 and
+  906,278 um2.
+* The LEF, both SDCs and the spare list are byte for byte release 1.5's,
+  and so release 1.3's; the twelve Liberty models changed with the layout.

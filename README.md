@@ -8,50 +8,53 @@ trilinear filter. It is one flat hard macro on IHP SG13G2 at 115 MHz, with an
 L-shaped outline that leaves the northeast corner to the signal processor's
 line buffers.
 
-**Status: release 1.5 signed off.** On `dev-1.5f`, the layout of
-c77d6e1, `signoff run signoff/ipm.toml --release` gave SIGNOFF PASS (31
-passed), the whole run with `--record` gave SIGNOFF PASS (30 passed, `record` not applicable while recording), and every own script of `make signoff` passed.
-Release 1.5 mends three defects of release 1.4
-(the window limit wrapped for sources of 996 rows and more, a reset could
-leave an uncommitted frame set or read value behind its synchronizers, and
-the AXI4-Lite responses stayed valid into the reset) in the RTL, which now
-holds `STATUS.WITHDRAWN` too, and lays the block out again. It is a drop-in
-for releases 1.0 to 1.4: the LEF and the spare list are byte for byte
-release 1.3's, with the same outline, pins, pin order and port budgets.
-`runs/release-1.5.rst` records the defects, their tests and the layout
+**Status: release 1.6 signed off.** On `dev-1.6d`, the layout of
+bc80443, `signoff run signoff/ipm.toml --release` gave SIGNOFF PASS (31
+passed), the whole run with `--record` gave SIGNOFF PASS (30 passed,
+`record` not applicable while recording), and every own script of `make
+signoff` passed, `make antenna-strict` among them. Release 1.6 lays
+release 1.5's RTL out again with a diode or driver kept beside every SRAM
+pin, so that no gate inside an SRAM, and none that an SRAM output drives, is
+left unprotected from antenna charge while the lower metals are etched;
+release 1.5's layout had four such gates over the kit's ratio, which neither
+`signoff` nor the kit's antenna deck reported. It is a drop-in for releases
+1.0 to 1.5: the RTL is release 1.5's, and the LEF and the spare list are
+byte for byte release 1.3's, with the same outline, pins, pin order and port
+budgets. `runs/release-1.6.rst` records the fault, the check and the layout
 runs.
 
-![Routed and filled layout of release 1.5: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
+![Routed and filled layout of release 1.6: SRAM strips in blue, cells and fill in green, pins in red](runs/ipm_final.png)
 
 ## Targets and measured results
 
-Every figure below is of release 1.5's layout, `dev-1.5f` at c77d6e1: the
+Every figure below is of release 1.6's layout, `dev-1.6d` at bc80443: the
 whole sign-off run `signoff run signoff/ipm.toml --record` (whose figures
 are `runs/signoff.csv`), the `--release` run and the own scripts of `make
-signoff`, all on the same build. Where release 1.4 differs, the row gives
-its figure in brackets. The figures of releases 1.0 to 1.3 are in the
-sections and run records below.
+signoff`, all on the same build. Where release 1.5 (`dev-1.5f`) differs, the
+row gives its figure in brackets. The figures of releases 1.0 to 1.4 are in
+the sections and run records below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.048 ns (TNS 0) in `func` and +2.583 ns in `shift` at the slow corner (+0.124 ns); hold +0.037 ns at worst (typical corner); every mode and corner met | `signoff` |
+| Core clock, slow corner, 5% OCV | 115 MHz (8.6956 ns) | setup +0.039 ns (TNS 0) in `func` and +2.570 ns in `shift` at the slow corner (+0.048 ns); hold +0.036 ns at worst, at the fast corner (+0.037 ns, at the typical corner); every mode and corner met | `signoff` |
 | Slew | at most 0.87 ns (both modes' constraints) and the library's limits | no pin over at any corner | `signoff` |
-| `clk` to `axil_clk` window | `axil_clk` from 0.3 ns before to 0.3 ns after `clk` at every corner | met in both modes at every corner; at the fast corner 0.170 ns to spare early and 0.113 ns late (0.110 and 0.091 ns) | `signoff`, `make clock-budget` |
-| Port registers | within 0.5 ns of the mean clock arrival | 0.337 ns at worst (0.286 ns) | `signoff` |
-| Clock-pin slew, typical corner | at most 150 ps | 121.4 ps (103.0 ps) | `signoff` |
+| `clk` to `axil_clk` window | `axil_clk` from 0.3 ns before to 0.3 ns after `clk` at every corner | met in both modes at every corner; at the fast corner 0.178 ns to spare early and 0.098 ns late (0.170 and 0.113 ns) | `signoff`, `make clock-budget` |
+| Port registers | within 0.5 ns of the mean clock arrival | 0.380 ns at worst (0.337 ns) | `signoff` |
+| Clock-pin slew, typical corner | at most 150 ps | 100.1 ps (121.4 ps) | `signoff` |
 | Sustained 96x160 frame (`bench_frame_cycles`) | at most 33,000 cycles | 30,157 cycles over -3, 0 and +3 degrees | `signoff` bench, `test=workload` |
 | 384x640 grid | at most 520,000 cycles | 260,023 cycles | `make grid-cycles` |
-| Idle standard-cell power | at most 15% of full load (release target 7%, which `make power-ratio` holds) | 5.90% (1.33 of 22.49 mW, typical corner, extracted parasitics) (6.14%) | `make power-ratio` |
-| 25% bursts | at most 40% of full load (release target 35%, which `make power-ratio` holds) | 33.12% (7.45 mW) (33.39%) | `make power-ratio` |
+| Idle standard-cell power | at most 15% of full load (release target 7%, which `make power-ratio` holds) | 5.87% (1.32 of 22.55 mW, typical corner, extracted parasitics) (5.90%) | `make power-ratio` |
+| 25% bursts | at most 40% of full load (release target 35%, which `make power-ratio` holds) | 33.09% (7.46 mW) (33.12%) | `make power-ratio` |
 | Spare cells with their clock subtree | at most 0.05 mW at every load (release target) | 0.007 mW at the typical corner in every run, 0.0085 mW at the fast corner | `make power-report` |
 | Flops behind clock gates | at least 90% | 99.5% (5,919 of 5,947; the 116 spare flops, all behind the spare gate, left out) | `make gated-flops` |
 | Multiplier and filter operands in empty stages | hold still | no change in the workload, idle, burst and directed runs | `make operand-check` |
-| Power on the workload | at most 34.0 mW at the typical corner (release target) | 32.95 mW in sign-off (33.06 mW); 33.38 mW in the power report (22.49 mW cells, 10.89 mW SRAMs), which fails above 34.0 mW | `signoff`, `make power-report` |
-| Static IR drop | at most 3% per rail | 0.223% on VDD, 0.220% on VSS, fed at the strap ends (0.260%) | `signoff` |
-| DRC and LVS | clean | 0 violations of 862 KLayout rules (the whole run; 590 rules in `--release`); LVS clean on 191,218 instances | `signoff` |
-| Starting utilization | 52% | 52.30% of the L core at release 1.0's outline (52.20%), with 15,157 um2 of spares, the spare clock gate, its enable flop and their tie cells (0.42%) | `make utilization` |
-| Final utilization | reported | 58.07% of the L core | `make final-floorplan` |
-| Planned size | about 31,000 cells | 60,692 placed cells with buffers, clock tree, repair and spares (60,152); 41,535 logic cells after synthesis (41,017) | `signoff` |
+| Power on the workload | at most 34.0 mW at the typical corner (release target) | 33.02 mW in sign-off (32.95 mW); 33.45 mW in the power report (22.55 mW cells, 10.89 mW SRAMs), which fails above 34.0 mW | `signoff`, `make power-report` |
+| Static IR drop | at most 3% per rail | 0.221% on VDD and on VSS, fed at the strap ends (0.223%) | `signoff` |
+| DRC and LVS | clean | 0 violations of 862 KLayout rules (the whole run; 590 rules in `--release`); LVS clean on 191,675 instances (191,218) | `signoff` |
+| Antenna ratios in the GDS, layer by layer, SRAM metal and gates included | the kit's ratios for unprotected gates (200 on metal) | 0 items over (release 1.5: 18 items, four gates inside one SRAM at 226.3 and 202.2, `rebuild-1.5f`); `signoff`'s antenna check, on `check_antennas`, passes | `make antenna-strict` |
+| Starting utilization | 52% | 52.30% of the L core at release 1.0's outline, with 15,157 um2 of spares, the spare clock gate, its enable flop and their tie cells (0.42%) | `make utilization` |
+| Final utilization | reported | 58.25% of the L core (58.07%) | `make final-floorplan` |
+| Planned size | about 31,000 cells | 61,938 placed cells with buffers, clock tree, repair, antenna diodes and spares (60,692); 41,535 logic cells after synthesis | `signoff` |
 | Spare cells | about 1% of the logic cells, within about 150 um of each | 580 spares in 58 clusters (1.4% of the 41,535 logic cells), placed as in release 1.3, none in use, and the spare clock gate with its enable flop | `make views` (`views/ipm_spares.csv`) |
 | Scan chains | eight, seven on `clk` | 8 chains, longest 789 flops, every one shifts | `make scan-flush` |
 | Line and branch coverage | at least 90% each | 99.2% of lines, 98.9% of branches | `signoff` |
@@ -121,6 +124,26 @@ two at 226.3 from Metal4 and two at 202.2 from Metal3 (`rebuild-1.5f`).
 The check itself is the project's: `signoff` does not read antennas from
 the GDS, so `make antenna-strict` stands beside its antenna check, which
 still passes. `runs/release-1.6.rst` records the runs.
+
+Still open at this release:
+
+* Setup is +0.039 ns, against release 1.5's +0.048 ns, on the same path into
+  `u_projection.u_scale.row_scale[62]`, which launches later in the clock
+  tree than it captures. Neither cause named for release 1.5 was worked on.
+* A 96x160 grid with every cell in the shared banks is bounded at 35,040
+  cycles a frame, above 33,000 (design review case 46), as in release 1.5.
+* No fresh clone of the final commit was built. `dev-1.6d` took its
+  synthesis, placement and tree from `rebuild-1.5f` (its tree was rebuilt
+  at 064995f byte for byte), its routing from `dev-1.6b` at 303025e, and
+  its ECO from bc80443; `route.tcl` and `macro_diodes.tcl` did not change
+  after 303025e.
+* `make antenna-strict` reads the final GDS only, in about 16 minutes, so
+  it runs in `make signoff` and not in `make ci`; `make ci` runs its three
+  cases. The 30 um reach is the flow's own choice, and the GDS check is what
+  judges it.
+* Mutants 23, 96 and 106, the lumped clock-pin capacitance of the timing
+  models, the `--release` DRC without the kit's extra rules and the checks
+  listed for release 1.5 stand as they were.
 
 ## Release 1.5
 
