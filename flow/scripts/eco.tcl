@@ -195,9 +195,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoi
 puts "ECO: $skewed capture clocks delayed"
 
 # strengthen the clock buffers of slow register clock pins
-# On dev-1.5e the tree builder left a leaf sg13g2_buf_4 250 um from its five flops, which saw
-# 0.31 ns at the slow corner and 0.19 ns at the typical one. An sg13g2_buf_8 took them to 0.18 ns
-# at the slow corner.
+# A weak leaf buffer that the tree builder left far from its flops is raised to sg13g2_buf_8.
 set strengthened {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] ||
@@ -217,11 +215,10 @@ foreach name $strengthened {
 puts "ECO: [llength $strengthened] clock buffers strengthened, [slow_clock_pins] register clock pins left over $clock_slew_limit ns"
 
 # split the clock nets whose register pins stay slow behind a strong buffer
-# On dev-1.6c the leaf buffer of u_projection.u_datapath's gate 4 stood 250 um from its five
-# flops. Raised to sg13g2_buf_8 in the first round and routed again, it still gave them 0.219 ns
-# at the slow corner and 168.82 ps at the typical one. A second sg13g2_buf_8 at the flops' centre
-# then drives their clock pins, which clocks them one buffer later, so each flop must keep
-# the skew step's room behind its output; the hold repair below takes care of its input.
+# A buffer far from its flops can leave their clock pins slow even as sg13g2_buf_8, once its net
+# is routed again. A second sg13g2_buf_8 at the flops' centre then drives their clock pins, which
+# clocks them one buffer later, so each flop must keep the skew step's room behind its output;
+# the hold repair below takes care of its input.
 set clock_splits 0
 set split_nets {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -261,8 +258,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 # legalize new and resized cells alone
 # Each SRAM pin that a new buffer took from its diode or driver gets a diode of its own, as
 # protect_macro_pins gives it (flow/scripts/macro_diodes.tcl). Here the unchanged cells are
-# locked, so a diode that found no free site in reach frees the locked cells under it to move:
-# on dev-1.6b such a diode stood over a clock buffer, and legalization stopped (DPL-0033).
+# locked, so a diode that found no free site in reach frees the locked cells under it to move;
+# legalization would otherwise stop on the overlap (DPL-0033).
 proc free_cells_under_diodes {} {
   set boxes {}
   foreach inst [$::block getInsts] {

@@ -5,8 +5,8 @@
 # input gate already hangs on the macro's own wire (up to 70 of the kit's ratio of 200 on Metal2,
 # ANTENNAMAXAREACAR in its LEF), and each SRAM output driver reaches its pin only through the
 # macro's metal, so a gate that it drives is unprotected until the route reaches the pin.
-# check_antennas judges neither as the GDS has them: the release 1.5 layout passed it with a ratio
-# of 228 on Metal4 at an SRAM address pin (make antenna-strict).
+# check_antennas reads the SRAMs' abstracts and judges neither as the GDS has them; make
+# antenna-strict reads the GDS.
 #
 # So every SRAM input, and every gate that an SRAM output drives, keeps a diffusion on its net
 # within MACRO_DIODE_REACH um: a cell that drives the net (the tie cell of a tied input, say) or
@@ -295,10 +295,10 @@ proc report_macro_diodes {label} {
 }
 
 # legalize, with every SRAM pin keeping a diode or driver in reach
-# The cells that a repair added are legalized first, since a driver is held where it stands and
-# a new one held before legalization kept the orientation it was dropped with (hold26673 of
-# dev-1.6a, R0 in an MX row, whose rails then missed the grid). Diodes are then added and the
-# design legalized until no pin is left without, at most four rounds.
+# The cells that a repair added are legalized first, since a driver is held where it stands, and
+# a cell held before legalization keeps the orientation it was dropped with, whose rails can then
+# miss the grid. Diodes are then added and the design legalized until no pin is left without, at
+# most four rounds.
 proc protect_macro_pins {} {
   detailed_placement
   for {set round 1} {$round <= 4} {incr round} {

@@ -116,8 +116,8 @@ two at 226.3 from Metal4 and two at 202.2 from Metal3 (`rebuild-1.5f`).
 | Change | What it does |
 |---|---|
 | `flow/scripts/macro_diodes.tcl`, before global routing | every SRAM input, and every gate that an SRAM output drives, keeps a diffusion on its net within 30 um: its tie cell or driver where one stands there, else an `sg13g2_antennanp` in the nearest free site; the diodes and those drivers are held through each later legalization, a pin that a repair's buffer takes from its protection gets a diode of its own, and the route, ECO and finishing stages stop on a bare pin or a cell off its row's orientation |
-| the ECO frees locked cells under a diode that found no free site | its legalization stopped on such a diode over a clock buffer (`dev-1.6b`) |
-| the ECO splits a clock net whose register pins stay over 0.2 ns at the slow corner behind an `sg13g2_buf_8` | the leaf buffer that release 1.5 raised to `sg13g2_buf_8` routed differently and gave its five flops 168.82 ps at the typical corner (`dev-1.6c`) |
+| the ECO frees the locked cells under a diode that found no free site in reach | legalization moves them aside rather than stopping on the overlap |
+| the ECO splits a clock net whose register pins stay over 0.2 ns at the slow corner behind an `sg13g2_buf_8` | a second `sg13g2_buf_8` at the flops' centre drives their clock pins; in release 1.6 it serves five flops 250 um from their leaf buffer, and no register clock pin is over 100.1 ps at the typical corner |
 | `make antenna-strict` | checks the final GDS with a run-time copy of the kit's deck in which a diffusion protects a gate only from the layer that joins it; fails on any item; in `make signoff` |
 | `make antenna-cases` | holds that check to three generated layouts; in `make ci` |
 
