@@ -556,7 +556,8 @@ is the global-route overflow, and area is the standard-cell area in um2.
    * - ``dev-1.6d``
      - bc80443, ``dev-1.6b`` from its routed database
      - whole run with ``--record`` (SIGNOFF PASS, 30 passed), ``--release``
-       and every own script passed, ``make antenna-strict`` among them
+       (SIGNOFF PASS, 31 passed) and every own script passed, ``make
+       antenna-strict`` among them
      - +0.039
      - 0
      - +0.036 (fast)

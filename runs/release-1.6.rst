@@ -128,7 +128,12 @@ Sign-off of ``dev-1.6d``
   ``record``), DRC over 862 KLayout rules with 0 violations, LVS over
   191,675 instances, 61,032 nets and 184 ports clean. Its figures are the
   committed ``runs/signoff.csv``.
-* ``signoff run signoff/ipm.toml --release``: see ``runs/README.rst``.
+* ``signoff run signoff/ipm.toml --release``, after the committed
+  ``runs/signoff.csv`` held the ``--record`` figures: ``SIGNOFF PASS ipm: 31
+  passed`` (not applicable: ``frozen``, ``levels``, ``faults``). Its DRC ran
+  590 KLayout rules, without the kit's extra rules as it does above 10,000
+  cells, with 0 violations; LVS as above; ``record`` found all 16 figures
+  equal to the committed ones.
 * Own scripts of ``make signoff``, all PASS: grid-cycles (260,023),
   x-check, operand-check, gated-flops (5,919 of 5,947), power-ratio (idle
   5.87%, bursts 33.09%), power-report (33.447 mW on the workload, spares
