@@ -564,6 +564,17 @@ is the global-route overflow, and area is the standard-cell area in um2.
      - 0
      - 0
      - 912,885
+   * - ``rebuild-1.6d``
+     - 768ee15 (flow comments changed), from ``dev-1.6d``'s tree in a build
+       folder of its own
+     - final layout: ``5_route.odb``, both ECO databases, ``6_final.odb``,
+       DEF and netlist byte for byte ``dev-1.6d``'s
+     - +0.039 (flow)
+     - 0
+     - +0.045 (fast, flow)
+     - 0
+     - not run
+     - 912,885
 
 Area is the standard-cell area after scan replacement, before placement
 buffers, for placement runs, and the whole standard-cell area for routing
@@ -602,7 +613,7 @@ runs. The records of the runs that decided something are:
   ``rebuild-1.5e``.
 * ``release-1.6.rst``: the antenna fault of release 1.5's layout, the
   layer-by-layer antenna check and its cases, the SRAM pin diodes, the layout
-  runs ``dev-1.6a`` to ``dev-1.6d`` and ``rebuild-1.5f``.
+  runs ``dev-1.6a`` to ``dev-1.6d``, ``rebuild-1.5f`` and ``rebuild-1.6d``.
 * ``release-1.4.rst``: the ``STATUS.WITHDRAWN`` change on the release 1.3
   layout, its spare mapping, rerouted nets, masks, timing and the slew on
   its tapped nets, the development runs ``dev-1.4a`` to ``dev-1.4``,

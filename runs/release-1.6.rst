@@ -112,6 +112,11 @@ Runs
      - bc80443, ``dev-1.6b`` from its routed database
      - the release layout: the second ECO round put ``eco_clock_026757``, an
        ``sg13g2_buf_8``, at the five flops' centre; sign-off below
+   * - ``rebuild-1.6d``
+     - 768ee15, whose flow scripts differ from bc80443 in comments alone,
+       from ``dev-1.6d``'s tree in a build folder of its own
+     - routed, ECO and final databases, DEF and netlist byte for byte
+       ``dev-1.6d``'s (``6_final.odb`` md5 fa69eaf8...)
 
 In the second ECO round of ``dev-1.6d`` the log names the new buffer
 ``eco_clock_0``, but ``insert_buffer`` appended a number, and the database

@@ -132,11 +132,14 @@ Still open at this release:
   tree than it captures. Neither cause named for release 1.5 was worked on.
 * A 96x160 grid with every cell in the shared banks is bounded at 35,040
   cycles a frame, above 33,000 (design review case 46), as in release 1.5.
-* No fresh clone of the final commit was built. `dev-1.6d` took its
-  synthesis, placement and tree from `rebuild-1.5f` (its tree was rebuilt
-  at 064995f byte for byte), its routing from `dev-1.6b` at 303025e, and
-  its ECO from bc80443; `route.tcl` and `macro_diodes.tcl` did not change
-  after 303025e.
+* No fresh clone of the final commit was built from synthesis on.
+  `dev-1.6d` took its synthesis, placement and tree from `rebuild-1.5f` (a
+  fresh build of 8a33fa7; the tree, rebuilt at 064995f, was byte for byte
+  the same), its routing from `dev-1.6b` at 303025e and its ECO from
+  bc80443. `rebuild-1.6d` routed that tree again with 768ee15's scripts,
+  whose flow changes after bc80443 are comments alone, and its routed,
+  ECO and final databases, DEF and netlist equal `dev-1.6d`'s byte for
+  byte.
 * `make antenna-strict` reads the final GDS only, in about 16 minutes, so
   it runs in `make signoff` and not in `make ci`; `make ci` runs its three
   cases. The 30 um reach is the flow's own choice, and the GDS check is what
